@@ -1,0 +1,1022 @@
+=====================
+Hulun-PLR design plan
+=====================
+
+Hulun-PLR feeds the four raster pipes of a mobile GPU. For every screen tile it
+reads the tile's primitive list, turns the list into primitive IDs, fetches each
+primitive's three vertex indices from the index buffer and looks the indices up
+in a post-transform vertex cache. Each raster pipe receives one triangle a
+cycle, made of three 128-bit clip-space vertex records, their cache slot IDs and
+a few flags. With all four pipes busy the block delivers four triangles a cycle
+when no bank conflict or miss gets in the way.
+
+The work is split between four identical slices and a top level. A slice serves
+one raster pipe and does everything that belongs to a tile: it fetches and
+expands the list, sends the index requests and puts their answers back in list
+order, runs the vertex cache and the triangle queue, and drives the raster
+output. It also carries one station of the shader array's 288-bit attribute bus,
+which crosses the block from west to east. The top holds what the slices share:
+tile dispatch, the four-bank index cache with its request and return crossbars,
+the fabric arbiter and the fill bus, the AXI4-Lite registers, the clock divider
+and the reset synchronizers. Its logic and SRAMs form a spine along the south
+edge, under the row of slices.
+
+Take tile 6 as an example. Dispatch reads the tile's entry from the tile table
+and hands it to slice 2, because tile *t* always goes to slice *t* mod 4. Slice 2
+fetches the list in 32-byte beats and expands it into IDs. For each ID it asks
+the index bank that holds the ID's line for the 64-bit index entry. The three
+indices go to the slice's vertex cache, which finds each vertex or allocates a
+slot for it and reads its record from the vertex-record buffer. Once all three
+records are in place the triangle leaves on raster pipe 2, in list order, and the
+tile's final beat carries ``last``.
+
+Everything that can be seen at the ports and registers is given in the
+interface specification. This plan explains the structure behind it, the
+floorplan and the clocking. No synthesis, placement or sign-off run exists yet,
+so every size, timing and power figure below is either a plan estimate or read
+from the kit's views. The section `Figures and runs`_ says which.
+
+
+Levels and partitioning
+=======================
+
+The block is hardened on two levels. The slice is hardened once and placed four
+times, so one slice timing model serves all four instances, and the slice's port
+budgets must hold in each of its four placed contexts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 22 12 14 8 10 8
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - specification's ceiling
+     - SRAMs
+     - signal layers
+     - IR share
+   * - slice
+     - ``plr_slice``
+     - ``u_slice0`` to ``u_slice3``, west to east, all R0
+     - 26,000
+     - 52,000
+     - 13
+     - M1 to M6
+     - 0.5%
+   * - top
+     - ``plr_top``
+     - one
+     - 14,000 of its own
+     - 28,000
+     - 12
+     - M1 to M7
+     - 2.5%
+
+The whole block has about 118,000 placed cells and 64 SRAM macros. The cut
+follows the data. Whatever is done once per tile (list, IDs, vertex lookups,
+triangles) lives in the slice, and whatever the four pipes have in common (index
+cache, fabric port, dispatch, registers, clock and reset) lives in the top. Every
+functional slice port is registered on the slice's side, with one exception.
+The index grant ``ireq_ready`` is decided combinationally in the top within the
+cycle of the request, because arbitration is folded into the first hop of the
+index round trip.
+
+The two modes are ``func`` and ``shift``. Setup is judged at SS (0.63 V, 100 C)
+and hold at SS and FF.
+
+
+Slice
+=====
+
+Pipeline
+--------
+
+A slice takes one tile at a time from dispatch and passes it through these
+units in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 65 15
+
+   * - unit
+     - function
+     - cells (plan)
+   * - ``plr_list_fetch``
+     - reads the list in 32-byte beats over the slice's fabric requests, holds
+       the beats in a four-beat landing buffer and writes them into the list
+       buffer one 64-bit word a cycle
+     - 2,000
+   * - ``plr_range_expand``
+     - reads the words in order and emits one primitive ID a cycle from range
+       words and bitmask escapes
+     - 1,500
+   * - ``plr_index_req``
+     - holds one index request in its request register, keeps 16 reorder slots
+       and releases index triples in list order, resending retried IDs
+     - 2,500
+   * - ``plr_vc_lookup``
+     - splits a triangle's three indices over the four banks and runs the
+       lookup pipeline of each bank
+     - 7,000
+   * - ``plr_vc_miss``
+     - miss queue of 16 entries, vertex fill requests and fill writes into the
+       record SRAMs
+     - 3,000
+   * - ``plr_tri_queue``
+     - in-order queue of slot triples, record reads once all three slots are
+       filled, triangle assembly
+     - 5,000
+   * - ``plr_rast_out``
+     - two-entry output register for the 420-bit raster beat
+     - 2,500
+   * - ``plr_ft_station``
+     - one two-entry station of the 288-bit attribute bus
+     - 1,500
+   * - ``plr_mreq_arb``
+     - merges list and vertex fabric requests and routes returned beats by tag
+     - 1,000
+
+The unit estimates add up to the slice's 26,000 cells. The list buffer is a
+1R1W register file, so the expander reads while fills write, and a list of
+single-primitive words still runs at one ID a cycle.
+
+Vertex cache
+------------
+
+The vertex cache has four banks, chosen by index bits [1:0]. A bank has 64
+sets, chosen by index bits [7:2], of ``WAYS`` = 4 ways, so it holds 256 vertices
+and the slice 1,024. A slot is named by its 10-bit slot ID {bank, set, way},
+which also goes out in the raster beat. A bank keeps its tags in one 1R1W 64x64
+register file, one row per set and one 16-bit entry per way. An entry holds the
+valid bit and the 8-bit tag (index bits [15:8]), and its other bits are spare.
+The bank's records sit in two 256x64 SRAMs side by side, both addressed by {set,
+way}, each holding 64 bits of the 128-bit record.
+
+Each bank runs its own lookup pipeline:
+
+L0
+   The triangle's indices are assigned to banks and each bank registers its tag
+   read address. Two equal indices are merged into one lookup. Two different
+   indices of one bank are a bank conflict, and the second waits a cycle.
+
+L1
+   The tag row comes out of the register file. The four ways are compared, the
+   tags written by the lookups in L2 and L3 are forwarded over the row, the hit
+   way is selected, and on a miss the victim is chosen by pseudo-LRU among the
+   unreferenced ways. This is the single cycle after the tag read in which the
+   specification asks compare, way select and forwarding to close.
+
+L2
+   On a miss the victim's tag entry is written with the way's write mask, a miss
+   queue entry is taken and the fill request is sent. The pseudo-LRU state is
+   updated on every lookup.
+
+L3
+   The register file takes the tag write. A read whose address is latched on
+   the same edge still returns the old row.
+
+The pipeline obeys these rules.
+
+* A slot is referenced from the L2 cycle that allocates or hits it until its
+  triangle leaves the triangle queue. A referenced slot is never a victim.
+* In L1 the ways hit or allocated by the lookups in L2 and L3 count as
+  referenced and most recently used, and their tags replace the stale entries
+  of the row read. The L2 lookup has not written yet, and the L3 write landed on
+  the edge that latched this lookup's read, so both must be forwarded.
+* When every way of the set is referenced, or the miss queue is full on a miss,
+  the lookup stalls in L1 and the lookups behind it hold. A stalled lookup reads
+  its tag row again in every cycle and applies the L2 and L3 forwarding to each
+  new read. Without the fresh read, a lookup that stalls while the lookups ahead
+  of it rewrite the set keeps a stale row once those lookups have left L3, and it
+  can hit an evicted tag and return another vertex's record.
+* A second miss to a vertex that is being fetched hits the allocated slot and
+  waits for its fill.
+* A fill write and a record read to one bank in the same cycle are resolved in
+  favour of the fill, and the read waits one cycle.
+
+A stall cannot deadlock. A triangle needs at most three slots, a set has four
+ways, and the triangles that hold the other slots are already in the queue ahead
+of the stalled one and leave without its help.
+
+Here is the strip (4,5,6), (6,5,7), (6,7,8) as bank 2 sees vertex 6 (set 1).
+The first triangle misses on 6 and allocates a way in its L2 cycle. The second
+triangle's lookup of 6 is in L1 one cycle later and finds the allocation by
+forwarding from L2. The third triangle's read of set 1 is latched on the edge
+that also takes the tag write, so it reads the old row, and it hits only through
+the forwarding from L3. Without the forwarding the second or the third lookup
+would miss and fetch vertex 6 again into another way.
+
+A vertex miss reads the beat at ``job_vtx_base`` + *i*\[15:1] and keeps the low
+half for an even index and the high half for an odd one (the interface
+specification, section Vertex fills). The miss queue holds 16 entries, one for
+each vertex read that can be outstanding, so every return has a place to go.
+The triangle queue reads a triangle's three records when the triangle is at its
+head and its three slots are filled. Three records in three different banks are
+read in one cycle.
+
+
+Top
+===
+
+Index cache
+-----------
+
+The index cache has four banks, each direct mapped with 64 lines of 64 bytes.
+A line holds the entries of eight consecutive primitives and arrives as two
+fabric beats. Lines are counted from ``INDEX_BASE``, so the bank of primitive ID
+*p* is line bits [1:0], that is *p*\[4:3], its set *p*\[10:5], and
+the 128-bit row within the line *p*\[2:1], so the data row address is
+{*p*\[10:5], *p*\[2:1]} and *p*\[0] picks the entry's half of the row. Each bank
+stores its lines in two 256x64 SRAMs (four rows a line) and its tags in one
+``fakeram7_64x28``.
+
+.. list-table:: Index tag row
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - [27]
+     - unused
+     - written 0
+   * - [26]
+     - valid
+     - the line is in the bank
+   * - [25:0]
+     - tag
+     - address bits [39:14] of the line
+
+Two lines that share a bank and a set lie a multiple of 16 KB apart in the index
+buffer, so address bits [39:14] tell them apart. The tag row has no pending bit.
+A bank has at most one line fill in progress, and it keeps that fill's set, tag
+and received halves in registers beside a two-beat landing buffer.
+
+A bank reads one row a cycle. Its arbitration, the round-robin pointer and the
+multicast of one row to every slice that asks for it are given in the interface
+specification, section Index requests. The grant goes back to the slice's
+request register as ``ireq_ready`` in the same cycle, so each slice has exactly
+one ungranted request and waits at most three cycles for its grant. There is no
+holding buffer at the bank.
+
+Every granted request is answered on ``irsp`` exactly three cycles after its
+grant. The answer is the entry when the line is valid and its set is not being
+filled. Otherwise the answer is a retry, and if the bank has no fill in progress
+it starts fetching the line with two fabric requests (one per half). The slice
+asks again at least 8 cycles later. Several slices that miss on one line all get
+retries, and the line is fetched once. Because misses are answered at the same
+latency as hits and a slice has a single request register, a slice never sees
+two returns in one cycle and no return comes out of band, which is why
+``irsp_*`` needs no ready.
+
+The bank writes a landed line into its four data rows, and then the tag, in
+cycles in which it grants nothing. A hit therefore never waits for a fill, and
+the fabric never waits for the bank, since the landing buffer holds the whole
+line. The price is that a fill waits for free cycles of its bank. The slices
+that wait for the line send only their retries meanwhile, which leaves such
+cycles, but the fill has no fixed bound while the other slices keep a request on
+the bank in every cycle.
+
+Other units
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 61 15
+
+   * - unit
+     - function
+     - cells (plan)
+   * - ``plr_axi_regs``
+     - AXI4-Lite slave on ``clk_axi`` with control, status, interrupt, bases,
+       tile count and counters
+     - 1,500
+   * - ``plr_clk_div2``, ``plr_reset_sync``
+     - clock divider and reset synchronizers, each behind its wrapper
+     - 300
+   * - ``plr_dispatch``
+     - reads the tile table through two landing slots and hands tile *t* to
+       slice *t* mod 4 over the job links
+     - 1,500
+   * - ``plr_fab_arb``
+     - round-robin fabric request arbiter over the four slices, the four index
+       banks and the tile-table reader, with the tag mapping
+     - 1,000
+   * - ``plr_fill_bus``
+     - fabric edge register, centre station and the decode of each slice's
+       ``fill_valid``
+     - 2,500
+   * - ``plr_ireq_xbar``, ``plr_irsp_xbar``
+     - per-bank candidate selection and grant, and the return crossbar register
+     - 3,500
+   * - ``plr_icache_bank`` (4)
+     - one index cache bank each, with its fill registers and landing buffer
+     - 4,000 for the four
+
+The crossbar estimate still counts the holding buffers that have since been
+removed, and it will be corrected at the first synthesis.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 14 8 7 7 18 10
+
+   * - use
+     - macro
+     - size (µm)
+     - per slice
+     - top
+     - total
+     - wrapper
+     - ports
+   * - list buffer
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1
+     -
+     - 4
+     - ``plr_rf_128x64``
+     - 1R1W
+   * - vertex tags
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 4
+     -
+     - 16
+     - ``plr_rf_64x64``
+     - 1R1W, masked write
+   * - vertex records
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 8
+     -
+     - 32
+     - ``plr_sram_256x64``
+     - single port
+   * - index data
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     -
+     - 8
+     - 8
+     - ``plr_sram_256x64``
+     - single port
+   * - index tags
+     - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     -
+     - 4
+     - 4
+     - ``plr_sram_64x28``
+     - single port
+
+That makes 52 macros in the slices and 12 in the top. The kit's views are
+typical only, with a clock-to-output of 218 ps, setup and hold of 50 ps, every
+signal pin on the left edge on M4, and obstructions on M1 to M4. The behavioural
+models of all four macros are our own. The platform's model of
+``fakeram7_64x28`` is an empty black box, its register-file models have the
+ports of a single-port SRAM, and its ``fakeram_256x64`` model ORs every write
+into the old row.
+
+A returned beat is 256 bits, while the list buffer takes 64 bits a cycle and an
+index bank 128. The fill bus has no ready, so every beat that can be outstanding
+must have a place to land. ``plr_list_fetch`` therefore holds four beats and
+never has more than four list reads outstanding, each index bank holds two beats
+(one line) and has at most one line outstanding, and the tile-table reader has
+two landing slots and two reads. Vertex fills need no landing buffer, because a
+fill takes one 128-bit write that always wins its bank.
+
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - port ``clk``
+     - 0.9375 ns (1.0667 GHz)
+     - 10 ns (100 MHz)
+   * - ``clk_axi``
+     - generated on the output of the gate in ``plr_clk_div2``
+     - 1.875 ns (533 MHz)
+     - not defined, the gate is held open
+
+The AXI4-Lite master runs on the SoC's own 533 MHz clock, so the block must
+divide in the master's phase rather than its own. The SoC drives ``clk_axi_en``
+high in the cycle before each of its 533 MHz edges. The divider registers it once
+on ``clk``, and the registered value opens an ``ICGx1`` for the next ``clk``
+edge, which becomes a ``clk_axi`` edge. The divider has no other state and no
+reset, so ``clk_axi`` keeps running in phase through either reset. The two clocks
+are synchronous and are timed together, and there are no asynchronous clocks.
+Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV derates on cells
+and nets and 10% on the typical-only SRAM views.
+
+The top's clock tree drives its own registers and the ``clk`` pin of each slice,
+and it takes each slice's insertion delay from the slice timing model, so that
+the registers on both sides of a slice port see the same mean clock arrival.
+The SRAM clock pins are tapped about 40 ps ahead of the registers' leaves (see
+`Internal paths`_).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``rst_axi_n`` the ``clk_axi`` domain.
+Both are active low, asserted asynchronously at their synchronizers and
+released through them on the second edge. From there each reset is distributed
+as a synchronous, pipelined reset, and every functional flop has a synchronous
+reset or none, because the kit's scan flops have no asynchronous reset. The top
+registers ``rst_n`` once more before it leaves for the slices, and each slice
+registers it at its input and again in a fanout register. Each reset also
+resets the interface peer on its clock. The fabric port that serves the block is
+reset by ``rst_n`` and drops the block's outstanding reads, and the AXI4-Lite
+master is reset by ``rst_axi_n``.
+
+The minimum lengths (the interface specification, section Resets) are derived by
+counting every stage between the port and the last flop as if it took one edge
+to pass the reset on, doubling the count and rounding up to a power of two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 20
+
+   * - reset
+     - stages counted
+     - edges
+     - minimum
+   * - ``rst_n``
+     - two synchronizer stages, the top's distribution register, the slice's
+       input register and its fanout register (5), and three for the fabric
+       port's own synchronizer and distribution, which must drop the
+       outstanding reads before the block leaves reset
+     - 8
+     - 16 ``clk`` cycles
+   * - ``rst_axi_n``
+     - two synchronizer stages and one distribution register
+     - 3
+     - 8 ``clk_axi`` edges
+
+The fabric port's three stages are our assumption about the peer, not a
+figure the fabric has given us.
+
+Invalidation walk
+-----------------
+
+The tag memories hold whatever they powered up with, and their contents survive
+a reset. After ``rst_n`` is released, every bank of the index cache and of the
+four vertex caches writes its 64 tag rows invalid, all banks together, in 64
+cycles. Until the walk ends ``IDLE`` stays 0, the slices take no job and no index
+or fabric request is sent. The same walk runs at every draw. The index cache
+walks in the draw's first 64 cycles, before the tile table is read. A slice
+walks its vertex tags when it accepts its first job of the draw, which has
+``job_draw_start`` set, and starts that tile's lookups after the walk. A new draw
+can bring new index and vertex-record buffers, so no entry of the last draw may
+survive.
+
+Scan and clock gates
+--------------------
+
+Full scan is inserted after synthesis by our own script, since the kit has no
+working ``scan_replace``. ``scan_en`` selects shift, and ``test_mode`` holds
+both reset synchronizers released and every clock gate open. Each slice has 8
+chains from ``scan_in[i]`` to ``scan_out[i]``. The top has 8 chains at its
+ports, and chain *i* threads the top's own flops and then slices 0 to 3 in order
+before it reaches ``scan_out[i]``. The chain lengths follow from the flop counts
+of the first synthesis.
+
+Clock gating uses ``ICGx1`` behind ``plr_clock_gate`` on wide registers with a
+common load enable: the feedthrough stations, the raster output registers, the
+fill data stations and the landing buffers.
+
+
+Floorplan
+=========
+
+Slice size
+----------
+
+The slice's thirteen macros take 6,835 µm².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 14 12 18
+
+   * - macro
+     - size (µm)
+     - area (µm²)
+     - count
+     - total (µm²)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.2
+     - 8
+     - 5,617.9
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.9
+     - 1
+     - 280.9
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 234.1
+     - 4
+     - 936.3
+   * - total
+     -
+     -
+     - 13
+     - 6,835.1
+
+At the specification's 52% utilization, counting standard cells and macros over
+the core, and with the 3:2 outline, the slice is sized by these formulas::
+
+   core   = (cell area + macro area) / 0.52
+   width  = sqrt(1.5 x core)
+   height = width / 1.5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - plan estimate
+     - first synthesis
+   * - standard cells
+     - 26,000
+     - **to be filled from the first synthesis run**
+   * - cell area with taps, clock tree and repair
+     - about 4,600 µm²
+     - **to be filled from the first synthesis run**
+   * - macro area
+     - 6,835 µm²
+     - 6,835 µm²
+   * - core
+     - about 22,000 µm²
+     - from the formula
+   * - outline
+     - 182 x 121 µm
+     - from the formula
+
+The plan's cell area takes 26,000 cells at about 0.15 µm² each with scan
+(3,900 µm²) and adds about 700 µm² for taps, the clock tree and hold repair.
+That gives (4,600 + 6,835) / 0.52 = 21,990 µm², a width of sqrt(1.5 x 21,990) =
+181.6 µm and a height of 121.1 µm. The slice is re-sized from the first
+synthesis by the same formula.
+
+Slice placement
+---------------
+
+The eight record SRAMs stand along the north edge in four facing pairs (MY and
+R0), one pair per bank, so that the two SRAMs of a bank share one pin channel.
+The row needs 8 x 16.72 = 133.8 µm of macros and four pin channels of about
+10 µm, 173.8 µm in all, which leaves about 8 µm of the 182 µm width. The row is
+42 µm deep. The four tag register files, in two facing pairs, and the list
+buffer sit in the south half near the fill and index pins. The feedthrough
+station sits on the slice's vertical centre line, below the SRAM row, at the
+height of the feedthrough pins.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - edge
+     - ports
+     - layer
+   * - south
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_*``, ``job_*``, ``mreq_*``,
+       ``fill_*``, ``ireq_*``, ``irsp_*``, ``stat_*``
+     - M5
+   * - north
+     - ``rast_*``
+     - M5, straight up to the top's ports
+   * - west
+     - ``ft_in_*``
+     - M4 and M6, below the SRAM row
+   * - east
+     - ``ft_out_*``
+     - M4 and M6, at the same heights as the west pins
+
+Equal heights on the west and east edges make each feedthrough hop across a
+channel a straight wire. The supply pins are the slice's M6 straps.
+
+Block size
+----------
+
+The four slices sit in one row, all in R0, with 10 µm channels that hold only
+top-level wires (the specification allows 12 µm). The row is 4 x 182 + 3 x 10 =
+758 µm long, and with about 10 µm of margin at each end the block is about
+780 µm wide. The spine is about 80 µm high and the slices 121 µm, and with about
+9 µm between them for the slices' south pins the block is about 210 µm high.
+The fabric, AXI4-Lite, clock, reset and scan ports enter at the spine's west end,
+next to the fabric edge register, the arbiter, the registers and dispatch. The
+index banks take the centre of the spine, about 240 µm of it, so that no slice
+pin is more than about 400 µm from any bank. Each raster pipe's ports sit on the
+north edge above their slice.
+
+Spine
+-----
+
+The spine's SRAMs stand upright against the south edge. They are 42 µm high and
+block M1 to M4, so the east-west buses need a band above them. We count the
+wires that cross a cut just east of the index banks, where slices 2 and 3 lie
+beyond it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - bus
+     - per slice
+     - slices
+     - wires
+   * - fill beat (256), slice tag (5) and the two slices' ``fill_valid``
+     -
+     - common
+     - 263
+   * - index returns (valid, tag, retry, 64-bit entry)
+     - 70
+     - 2
+     - 140
+   * - index requests (valid, ready, ID, tag)
+     - 22
+     - 2
+     - 44
+   * - fabric requests (valid, ready, address, tag)
+     - 42
+     - 2
+     - 84
+   * - jobs (valid, ready, two addresses, length, draw start)
+     - 89
+     - 2
+     - 178
+   * - status
+     - 4
+     - 2
+     - 8
+   * - reset, scan enable, test mode, scan chains between slices 1 and 2
+     -
+     -
+     - 12
+   * - total
+     -
+     -
+     - 729
+
+.. list-table:: Horizontal tracks in the spine
+   :header-rows: 1
+   :widths: 14 18 40 28
+
+   * - layer
+     - pitch
+     - span
+     - tracks
+   * - M4
+     - 0.048 µm
+     - the band above the SRAMs, 38 µm
+     - 791
+   * - M6
+     - 0.064 µm
+     - the whole spine, 80 µm, over the SRAMs too
+     - 1,250
+
+The pitches are those of the kit's 1x technology LEF and the platform's track
+definitions. M2 also runs east-west, but the spine's cells use it. With about
+730 wires against about 2,000 tracks the buses use under 40% of M4 and M6, which
+leaves room for the spine's own power straps (about 15% of M6 with straps like
+the platform's) and for the cells' local wiring. On M4 alone the band would be
+over 90% full, so we plan the long buses mostly on M6 and keep M4 for the hops
+near the banks. This sets the spine's height at about 80 µm: the 42 µm SRAMs and
+a band of about 38 µm.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - level
+     - signals
+     - supply
+   * - slice
+     - M1 to M6
+     - its own grid, with M6 straps as supply pins
+   * - top
+     - M1 to M7, and over the slices M7 only
+     - M8 and M9 from the bumps, and in the spine the cell rails with straps
+       on M5 and M6
+
+M7 is vertical, so the top's east-west nets stay in the spine and in the
+channels. M8 and M9 carry only power.
+
+
+Timing budgets
+==============
+
+Internal paths
+--------------
+
+The period is 937.5 ps. The kit's SS Liberty gives a scan flop (``SDFHx1``) a
+clock-to-output of about 60 ps and a setup of about 25 ps at ordinary slews and
+loads. After 30 ps of uncertainty that leaves 822.5 ps, and the 5% late derate
+on the path takes about 40 ps of it, so close to 800 ps (about 785 ps) remain for
+logic and wire between flops at SS.
+
+An SRAM output arrives 240 ps after the SRAM's clock (218 ps plus the 10%
+derate), which leaves about 640 ps for the stage after a read, such as the
+vertex cache's L1 or the index bank's tag compare. SRAM inputs need 55 ps of
+setup and 55 ps of hold, while a flop's clock-to-output at FF is under 30 ps.
+Repairing that hold with buffers alone would take about five buffers on each of
+a slice's 1,304 SRAM data, address and enable inputs. We therefore clock every
+SRAM about 40 ps ahead of its registers, which adds 40 ps of hold margin at its
+inputs and 40 ps to its read paths, and costs 40 ps of setup on its inputs. The
+kit's delay cells cover the hold that remains, and the slice is sized with that
+repair included.
+
+Top ports
+---------
+
+The top's external delays are the interface specification's (section Clocks and
+timing at the ports). What is left inside the top, after the 30 ps uncertainty,
+goes to these paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - ports
+     - left inside
+     - path
+   * - ``fab_*``
+     - 437.5 ps
+     - the fabric edge register and the arbiter's output register at the
+       spine's west end, a few µm from the ports
+   * - ``rastK_*``
+     - 577.5 ps
+     - slice k's output register, 527.5 ps inside the slice and 50 ps from its
+       north pins to the ports above them
+   * - ``ft_*``
+     - 487.5 ps
+     - slice 0's station at the west end and slice 3's at the east end, each
+       about 10 µm of top wire from the ports
+   * - ``axi_*``, ``irq``
+     - 905 ps on ``clk_axi``
+     - the register block at the west end
+   * - ``clk_axi_en``
+     - 437.5 ps
+     - the divider's input register at the west end
+
+Slice ports
+-----------
+
+The slice's budgets (the interface specification, section Port budgets) come
+from the top's floorplan. Each splits one cycle, less the 30 ps uncertainty,
+between the slice and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - ports
+     - top's share
+     - slice's share
+     - derivation
+   * - ``job_*``, ``mreq_*``, ``fill_*``, ``irsp_*``, ``stat_*``, ``rst_n``
+     - 550 ps
+     - 357.5 ps
+     - one registered link across up to about 400 µm of spine: about 60 ps of
+       clock-to-output and about 160 ps of repeated wire, with the rest kept for
+       detours and the crossbar's select. The longest runs, from slice 3 to the
+       west end (about 670 µm), need about 350 ps and also fit.
+   * - ``ireq_valid``, ``ireq_id``, ``ireq_tag`` out and ``ireq_ready`` in
+     - 492.5 ps
+     - 207.5 ps each way
+     - the request leaves the slice's request register by 207.5 ps, crosses up
+       to about 400 µm to the bank, is arbitrated, and the grant crosses back by
+       700 ps. The slice then has 207.5 ps to load the grant. Wire out, about
+       150 ps of arbitration and wire back fit in the top's 492.5 ps with about
+       40 ps to spare.
+   * - ``rast_*``
+     - 50 ps
+     - 527.5 ps
+     - the pins run straight to the top's ports, whose own budget is 330 ps
+   * - ``ft_in_*``, ``ft_out_*``
+     - channel wire
+     - 427.5 ps each way
+     - at each hop the two slices' budgets must sum to at least the period plus
+       the channel wire. 480 + 480 = 960 ps covers 937.5 ps plus about 5 ps for
+       10 µm, with about 17 ps to spare.
+
+Wire delays assume a well-repeated wire on M4 to M6 costs about 30 to 40 ps per
+100 µm at SS. Flat timing with extracted parasitics holds these budgets in all
+four placed contexts.
+
+
+Bus plan
+========
+
+The three long buses run in the spine and through the slice row beside it. Every
+station is a register or a two-entry skid buffer with a registered ready.
+Repeaters are LVT buffers inserted by the flow's repair, and their count and
+spacing will come from the routed top. Lengths are plan estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 24 20 14
+
+   * - bus
+     - station
+     - location
+     - layers
+     - cycle
+   * - fill
+     - fabric edge register
+     - spine, west end
+     - M4, M6
+     - edge *n*\+1
+   * - fill
+     - centre station, which also feeds the index banks and decodes
+       ``fill_valid``
+     - spine centre, about 380 µm on
+     - M6
+     - edge *n*\+2
+   * - fill
+     - slice fill input registers
+     - each slice, up to about 300 µm from the centre
+     - M6, then M5 into the slice
+     - edge *n*\+3
+   * - index
+     - slice request register, then arbitration into the SRAM address
+     - slice south edge to the bank, up to about 400 µm
+     - M4, M6, M5
+     - edge *g*\+1
+   * - index
+     - bank result register after the SRAM read and tag compare
+     - the bank
+     - local
+     - edge *g*\+2
+   * - index
+     - return crossbar register
+     - beside the banks
+     - M4
+     - edge *g*\+3
+   * - index
+     - slice input register
+     - up to about 400 µm from the banks
+     - M6, then M5 into the slice
+     - edge *g*\+4
+   * - feedthrough
+     - station in slices 0 to 3
+     - each slice's centre line, about 90 µm from each edge, 10 µm channels
+     - M4, M6
+     - edges *n*\+1 to *n*\+4
+
+.. list-table:: Cycles against bounds
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - bus
+     - counted
+     - cycles
+     - bound
+   * - fill
+     - fabric edge register to every slice's input register, equal for all
+     - 2
+     - 5
+   * - index round trip
+     - request register to input register on a hit
+     - 4 to 7
+     - 7
+   * - feedthrough
+     - ``ft_in`` to ``ft_out`` with no stall
+     - 4
+     - 7
+
+The fill and feedthrough buses keep their spare cycles for a wire station if
+placement shows the need. The index bus has none to spare, so each of its hops
+must close in one cycle.
+
+.. list-table:: Worst slack per stage from flat timing
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - stage
+     - setup
+     - hold
+   * - fill, edge register to centre station
+     - not yet measured
+     - not yet measured
+   * - fill, centre station to slice input, slices 0 to 3
+     - not yet measured
+     - not yet measured
+   * - index, request and grant loop into the SRAM address
+     - not yet measured
+     - not yet measured
+   * - index, SRAM read and compare
+     - not yet measured
+     - not yet measured
+   * - index, result to return crossbar
+     - not yet measured
+     - not yet measured
+   * - index, return crossbar to slice input, slices 0 to 3
+     - not yet measured
+     - not yet measured
+   * - feedthrough, west port to slice 0
+     - not yet measured
+     - not yet measured
+   * - feedthrough, slice to slice, three hops
+     - not yet measured
+     - not yet measured
+   * - feedthrough, slice 3 to east port
+     - not yet measured
+     - not yet measured
+
+
+Static IR drop
+==============
+
+The specification allows 3% static drop per rail. It is split as 0.5%
+inside a slice and 2.5% from the bumps to the slice pins and the spine's cells,
+because the two drops add. The record SRAMs set the split. At 2.0 mW each, the
+eight of a slice put 16 mW into its north band of 182 x 42 µm, about 2 W/mm²,
+and that current reaches the slices through the top's M8 and M9. The slice's own
+grid is fed through vias from above over its whole M6 area, so its current
+flows at most a strap pitch sideways, and its drop stays at a few tenths of a
+percent.
+
+Each rail's bumps are 50 µm apart. A bump is modelled by source points on every
+M9 strap under its 16 µm pad, since a single point per bump would crowd the
+current into one via stack. Macro power is taken as 2.0 mW per 256x64 and
+0.8 mW per smaller macro, which gives 20 mW of macro power per slice, 19.2 mW in
+the top and 99.2 mW for the block. The standard-cell power will come from the
+activity of the sustained-workload bench run.
+
+
+Threshold voltages
+==================
+
+Flops, clock buffers and most logic use LVT. SLVT is kept for repair on the
+critical paths, such as the L1 stage and the index request loop, and stays at
+most 35% of the cells, as the specification requires.
+
+
+Sizing parameter
+================
+
+The vertex cache's associativity is the parameter ``WAYS``, planned at 4. With
+2 ways the cache could not hold a triangle whose three vertices fall in one set,
+and the lookup would stall forever. With 8 ways and the same 256 records a bank
+the cache has 32 sets and needs a tag row of at least 72 bits (eight 9-bit
+tags), wider than the 64-bit register file. If the first synthesis misses the cell estimate, we correct the
+planned size rather than pad or cut function.
+
+
+Figures and runs
+================
+
+No run of any kind exists yet. The table says where each main figure comes
+from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - source
+   * - cells per slice and at the top
+     - 26,000 and 14,000
+     - plan estimate, first synthesis not yet run
+   * - macro sizes and pins
+     - as in `Memories`_
+     - the kit's LEF views
+   * - slice outline, block outline
+     - 182 x 121 µm, about 780 x 210 µm
+     - derived from the plan estimates
+   * - SRAM timing
+     - 218 ps, 50 ps
+     - typical-only views, estimate
+   * - flop timing
+     - about 60 ps and 25 ps
+     - the kit's SS Liberty
+   * - wire delay
+     - 30 to 40 ps per 100 µm
+     - plan estimate
+   * - track counts
+     - 791 on M4, 1,250 on M6
+     - the kit's technology LEF and the spine height of the plan
+   * - worst slacks, IR drop, SLVT share, hold buffer count
+     - none
+     - not yet measured
