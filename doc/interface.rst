@@ -224,12 +224,12 @@ address  name               type    reset       function
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-The slave takes a write when the address and the data are both valid. ``axi_awready`` and ``axi_wready`` are high together in that cycle unless a write response is still waiting, and ``axi_bvalid`` rises in the next ``clk_axi`` cycle. ``axi_arready`` is high when no read data is waiting, and ``axi_rvalid`` rises in the next ``clk_axi`` cycle. A write and a read of one register that are accepted on the same ``clk_axi`` edge are ordered write last: the read returns the value from before the write. During ``rst_axi_n`` every AXI4-Lite ready and valid output is low.
+The slave's ready outputs come from registers and never depend on valid. ``axi_awready`` is high while no write address is held and no write response is waiting, and ``axi_wready`` likewise for the write data, so the address and the data may arrive in either order or together. The register is written on the ``clk_axi`` edge that completes the pair, and ``axi_bvalid`` rises in the next ``clk_axi`` cycle. ``axi_arready`` is high when no read data is waiting, and ``axi_rvalid`` rises in the ``clk_axi`` cycle after the read address is taken. A write and a read of one register that take effect on the same ``clk_axi`` edge are ordered write last: the read returns the value from before the write. Only the twelve address bits of a listed register give OKAY, so an unaligned address such as 0x001 gets SLVERR. During ``rst_axi_n`` every AXI4-Lite ready and valid output is low.
 
 Draw control
 ~~~~~~~~~~~~
 
-A draw starts when START is written as 1 while IDLE is 1. The block then latches the three base addresses and ``TILE_COUNT``, clears the counters and DONE is not touched. A START written while IDLE is 0, for example during a draw or while the ``clk`` domain is in reset or walking its tags, is ignored and sets START_ERR. So a draw never starts with fills of an earlier draw in flight.
+A draw starts when START is written as 1 while IDLE is 1. The block then latches the three base addresses and ``TILE_COUNT``, clears the counters and DONE is not touched. A START written while IDLE is 0, for example during a draw or while the ``clk`` domain is in reset or walking its tags, is ignored and sets START_ERR. A START taken in the last two ``clk`` cycles before ``rst_n`` asserts is lost without setting START_ERR, because the reset clears the transfer in flight. So a draw never starts with fills of an earlier draw in flight.
 
 A draw first invalidates the index cache, which takes 64 cycles. The tile table is then read in order and each tile handed to its slice. Each slice invalidates its vertex cache, also in 64 cycles, before the first tile that it takes in the draw, which is the job with ``job_draw_start`` set. The draw is done when every tile's last beat has been accepted by its raster pipe and no fabric read is outstanding. DONE is then set, IDLE returns to 1 and ``BUSY_CYCLES`` stops. A draw with ``TILE_COUNT`` of 0 reads nothing and is done after the invalidation.
 
@@ -247,7 +247,7 @@ reset          minimum length       what it resets
 ``rst_axi_n``  8 ``clk_axi`` edges  the AXI4-Lite slave and every register on ``clk_axi``
 =============  ===================  ==============================================================================================================================================
 
-``rst_n`` alone aborts any draw. Every raster and feedthrough word held in the block is dropped, and every ready output on ``clk`` is low during the reset. After release the index cache and the four vertex caches are invalidated, all together, in 64 cycles. ``ft_in_ready`` and ``fab_rsp_ready`` rise in the first cycle after release, while IDLE stays 0 until the invalidation ends, and the first draw can then be started. The AXI4-Lite slave keeps working through ``rst_n``, the programmed registers keep their values, and the counters read 0. STATUS bits [3:1] are not changed by ``rst_n``.
+``rst_n`` alone aborts any draw. Every raster and feedthrough word held in the block is dropped, and every ready output on ``clk`` is low during the reset. After release the index cache and the four vertex caches are invalidated, all together, in 64 cycles. The reset leaves the block through its synchronizer and distribution registers, so ``ft_in_ready`` and ``fab_rsp_ready`` rise within 8 cycles after ``rst_n`` rises, and the end of the reset is the first cycle in which they are high. IDLE stays 0 until the invalidation ends, and the first draw can then be started. The AXI4-Lite slave keeps working through ``rst_n``, the programmed registers keep their values, and the counters read 0. STATUS bits [3:1] are not changed by ``rst_n``.
 
 ``rst_axi_n`` alone returns every register to its reset value and lowers ``irq``. A draw already running goes on with the bases it latched at its start, and its raster output is unchanged. Its DONE event is set in STATUS if the draw ends after ``rst_axi_n`` is released, and is lost if it ends during the reset.
 
@@ -338,7 +338,7 @@ A slice holds one index request at a time in its request register. ``ireq_ready`
 
 A slice thus waits at most three cycles for its grant. Every granted request is answered on ``irsp`` exactly three cycles after the grant, so a slice never gets two returns in one cycle, and a hit takes at most 3 + 4 = 7 cycles from the request register to the slice's input register, against the specification's bound of 7.
 
-The answer is the entry when the line is in the bank and no fill of its set is in progress. Otherwise it is a retry: the bank starts a fill of the line if it has none in progress, and the slice sends the request again after at least 8 cycles. Requests of several slices for one line that is missing all get retries, and the line is fetched once. A bank writes a returned line in cycles in which it grants nothing, so a hit never waits for a fill. IDs leave the slice's reorder buffer in list order, whatever order their returns take.
+The answer is the entry when the line is in the bank and no fill of its set is in progress. Otherwise it is a retry: the bank starts a fill of the line if it has none in progress, and the slice sends the request again no earlier than 8 cycles after the cycle of the retry on ``irsp_valid``. Requests of several slices for one line that is missing all get retries, and the line is fetched once. A bank writes a returned line into its data SRAMs in cycles in which it grants nothing or grants only requests for the set being filled, which get retries anyway, so a hit never waits for a fill. While other sets of the bank are read in every cycle, a fill waits. IDs leave the slice's reorder buffer in list order, whatever order their returns take.
 
 Vertex fills
 ~~~~~~~~~~~~
