@@ -203,7 +203,8 @@ module plr_axi_regs (
   end
 
   // START and STATUS
-  assign idle_view = draw_idle & ~start;
+  // A DONE still on its way in keeps IDLE low, so IDLE never reads 1 ahead of DONE
+  assign idle_view = draw_idle & ~start & ~done_event;
   assign start_write = write_fire & (write_addr == ADDR_CTRL) & write_strb[0] & write_data[0];
   assign status_clear = (write_fire & (write_addr == ADDR_STATUS) & write_strb[0]) ? write_data[3:1] : 3'b000;
 

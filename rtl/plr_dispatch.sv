@@ -9,6 +9,7 @@ module plr_dispatch (
   input  logic             test_mode,
 
   input  logic             start,
+  input  logic             start_sample,
   input  logic [34:0]      tile_base_in,
   input  logic [33:0]      index_base_in,
   input  logic [34:0]      vtx_base_in,
@@ -123,9 +124,10 @@ module plr_dispatch (
   assign idle = state == STATE_IDLE;
   assign ic_invalidate = state == STATE_INVALIDATE;
 
-  // Bases latched at START
+  // Bases latched on the edge that takes START into clk. That edge is also a clk_axi edge, so
+  // the bases of a START still count when rst_axi_n clears the registers on that same edge.
   always_ff @(posedge clk) begin
-    if (idle & start) begin
+    if (idle & start_sample) begin
       index_base <= index_base_in;
       job_vtx_base <= vtx_base_in;
       tile_count <= tile_count_in;
@@ -146,7 +148,7 @@ module plr_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    if (idle & start) begin
+    if (idle & start_sample) begin
       request_beat <= '0;
       request_addr <= tile_base_in;
     end else if (request_free & request_next) begin

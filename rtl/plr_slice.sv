@@ -149,6 +149,7 @@ module plr_slice (
   logic [4:0]   miss_free;
   logic [15:0]  fill_pending;
   logic         record_valid;
+  logic [3:0]   record_bank;
   logic [9:0]   record_slot;
   logic [127:0] record_data;
   logic         vc_alloc;
@@ -332,6 +333,7 @@ module plr_slice (
   ) u_vc_lookup (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_mode    (test_mode),
     .tri_valid    (tri_valid),
     .tri_ready    (tri_ready),
     .tri_idx0     (tri_idx0),
@@ -386,6 +388,7 @@ module plr_slice (
     .vfill_tag    (vfill_tag),
     .vfill_data   (vfill_data),
     .record_valid (record_valid),
+    .record_bank  (record_bank),
     .record_slot  (record_slot),
     .record_data  (record_data),
     .vc_alloc     (vc_alloc),
@@ -416,6 +419,7 @@ module plr_slice (
     .probe_hold_used (hold_used),
     .probe_next_used (next_used),
     .record_valid    (record_valid),
+    .record_bank     (record_bank),
     .record_slot     (record_slot),
     .record_data     (record_data),
     .out_valid       (out_valid),

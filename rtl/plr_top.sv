@@ -323,6 +323,7 @@ module plr_top (
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
     .start          (start_clk),
+    .start_sample   (start_axi & axi_phase),
     .tile_base_in   (reg_tile_base),
     .index_base_in  (reg_index_base),
     .vtx_base_in    (reg_vtx_base),

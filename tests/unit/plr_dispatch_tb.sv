@@ -7,6 +7,10 @@ module plr_dispatch_tb;
   logic             rst_n;
   logic             test_mode;
   logic             start;
+  logic             start_sample;
+
+  // the top samples the bases on the edge that takes START, which this bench merges with START
+  assign start_sample = start;
   logic [34:0]      tile_base_in;
   logic [33:0]      index_base_in;
   logic [34:0]      vtx_base_in;

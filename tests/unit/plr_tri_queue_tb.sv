@@ -22,6 +22,7 @@ module plr_tri_queue_tb;
   logic [15:0]  probe_hold_used;
   logic [15:0]  probe_next_used;
   logic         record_valid = 1'b0;
+  logic [3:0]   record_bank;
   logic [9:0]   record_slot = 10'd0;
   logic [127:0] record_data = 128'd0;
   logic         out_valid;
@@ -53,6 +54,7 @@ module plr_tri_queue_tb;
     .probe_hold_used (probe_hold_used),
     .probe_next_used (probe_next_used),
     .record_valid    (record_valid),
+    .record_bank     (record_bank),
     .record_slot     (record_slot),
     .record_data     (record_data),
     .out_valid       (out_valid),
@@ -62,6 +64,9 @@ module plr_tri_queue_tb;
   );
 
   always #0.5 clk = ~clk;
+
+  // The miss unit sends the bank of a record write one-hot as well
+  assign record_bank = record_valid ? 4'(1) << record_slot[9:8] : 4'd0;
 
   // Slots of the bench's pool: four sets and four ways in every bank
   typedef enum {FILLED, PENDING} slot_state_t;
@@ -90,6 +95,9 @@ module plr_tri_queue_tb;
   bit           have_building = 1'b0;
   tri_t         queued [$];
   logic [419:0] expected [$];
+  int           expected_cycle [$];
+  int           min_latency = 1 << 30;
+  bit           was_valid = 1'b0;
   logic [2:0]   sent_corners = 3'd0;
   bit           sent_first = 1'b0;
   int           sent_to = -1;
@@ -146,7 +154,7 @@ module plr_tri_queue_tb;
     t.empty = 1'b0;
     t.last = ($urandom % 8) == 0;
     t.attr = 4'($urandom);
-    pattern = (pattern_mix == 0) ? int'($urandom % 10) : (($urandom % 2) != 0 ? 8 : 0);
+    pattern = (pattern_mix == 0) ? int'($urandom % 10) : (pattern_mix == 1) ? (($urandom % 2) != 0 ? 8 : 0) : 7;
     if (pattern == 9) begin
       // The attribute bits of an empty beat must not reach the beat
       t.empty = 1'b1;
@@ -311,6 +319,7 @@ module plr_tri_queue_tb;
         sent_corners = entry_corner;
         if (building.groups_sent == building.group_count) begin
           expected.push_back(building.beat);
+          expected_cycle.push_back(cycle);
           have_building = 1'b0;
         end
       end
@@ -375,6 +384,14 @@ module plr_tri_queue_tb;
       end
     end
 
+    // Latency from the final group to the first cycle of its beat
+    if (running && out_valid && !was_valid && expected_cycle.size() != 0) begin
+      if (cycle - expected_cycle[0] < min_latency) begin
+        min_latency = cycle - expected_cycle[0];
+      end
+    end
+    was_valid = running && out_valid && !out_ready;
+
     // Beat taken on the coming edge
     held = running && out_valid && !out_ready;
     held_tri = out_tri;
@@ -388,6 +405,7 @@ module plr_tri_queue_tb;
       end else begin
         logic [419:0] e;
         e = expected.pop_front();
+        void'(expected_cycle.pop_front());
         if (out_tri !== e) begin
           fail($sformatf("beat %0d wrong: got slots %h flags %h, expected slots %h flags %h", beats, out_tri[413:384], out_tri[419:414], e[413:384], e[419:414]));
         end
@@ -473,6 +491,12 @@ module plr_tri_queue_tb;
     if (window_beats < window_cycles - 2) begin
       fail($sformatf("throughput %0d beats in %0d cycles", window_beats, window_cycles));
     end
+    // Triangles with three corners in one bank, their groups spread out,
+    // behind an empty queue
+    pattern_mix = 2;
+    gap_percent = 60;
+    run(1500);
+    drain("split triangles");
     pattern_mix = 0;
     set_range = 4;
     realloc_percent = 40;
@@ -487,6 +511,8 @@ module plr_tri_queue_tb;
     run(3);
     queued.delete();
     expected.delete();
+    expected_cycle.delete();
+    was_valid = 1'b0;
     have_building = 1'b0;
     held = 1'b0;
     for (int s = 0; s < 1024; s++) begin
@@ -499,6 +525,10 @@ module plr_tri_queue_tb;
     run(3);
     run(3000);
     drain("after reset");
+    $display("minimum latency from the final group to the beat: %0d cycles", min_latency);
+    if (min_latency != 3) begin
+      fail($sformatf("minimum latency %0d, expected 3", min_latency));
+    end
     if (fill_deferred == 0) begin
       fail("no record read was ever deferred by a fill");
     end

@@ -39,6 +39,7 @@ module plr_vc_lookup_tb;
   plr_vc_lookup dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (1'b0),
     .tri_valid    (tri_valid),
     .tri_ready    (tri_ready),
     .tri_idx0     (tri_idx[0]),
@@ -91,6 +92,7 @@ module plr_vc_lookup_tb;
     int          released;
     int          corner_written [3];
     int          complete;
+    int          taken;
   } tri_t;
 
   typedef struct {
@@ -146,6 +148,7 @@ module plr_vc_lookup_tb;
   bit          window = 1'b0;
   logic        running = 1'b0;
   bit          tri_taken = 1'b0;
+  int          min_latency = 1 << 30;
 
   always @(posedge clk) begin
     running <= rst_n;
@@ -333,7 +336,13 @@ module plr_vc_lookup_tb;
           end
         end
         // The queue takes the slots on this edge
+        if (g.first && cycle - tris[g.triangle].taken < min_latency) begin
+          min_latency = cycle - tris[g.triangle].taken;
+        end
         if (g.first) begin
+          if (queue.size() >= DEPTH) begin
+            fail("triangle queue entry written with the queue full");
+          end
           queue.push_back(g.triangle);
           queue_written_cycle.push_back(cycle);
         end
@@ -403,6 +412,9 @@ module plr_vc_lookup_tb;
       end
     end
     tri_taken = tri_valid && tri_ready && running;
+    if (tri_taken) begin
+      tris[next_drive - 1].taken = cycle;
+    end
 
     #0.2;
 
@@ -788,6 +800,10 @@ module plr_vc_lookup_tb;
     random_triangles(2000, 12, 2);
     drain("after reset");
 
+    $display("minimum latency from a triple to its queue entry: %0d cycles", min_latency);
+    if (min_latency != 4) begin
+      fail($sformatf("minimum latency %0d, expected 4", min_latency));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -19,6 +19,7 @@ module plr_vc_miss_tb;
   logic [3:0]   vfill_tag = 4'd0;
   logic [255:0] vfill_data = 256'd0;
   logic         record_valid;
+  logic [3:0]   record_bank;
   logic [9:0]   record_slot;
   logic [127:0] record_data;
   logic         vc_alloc;
@@ -43,6 +44,7 @@ module plr_vc_miss_tb;
     .vfill_tag    (vfill_tag),
     .vfill_data   (vfill_data),
     .record_valid (record_valid),
+    .record_bank  (record_bank),
     .record_slot  (record_slot),
     .record_data  (record_data),
     .vc_alloc     (vc_alloc),
@@ -59,6 +61,7 @@ module plr_vc_miss_tb;
     int          tag;
     int          due;
     int          freed;
+    int          made;
   } miss_t;
 
   miss_t       misses [$];
@@ -86,6 +89,7 @@ module plr_vc_miss_tb;
   int          alloc_now = 0;
   int          max_in_cycle = 0;
   int          min_free = 16;
+  int          min_latency = 1 << 30;
 
   always @(posedge clk) begin
     running <= rst_n;
@@ -134,11 +138,13 @@ module plr_vc_miss_tb;
       if (expect_record >= 0) begin
         if (!record_valid) begin
           fail("record write missing");
+        end else if (record_bank !== 4'(1) << expect_slot[9:8]) begin
+          fail($sformatf("record bank %b for slot %h", record_bank, expect_slot));
         end else if (record_slot !== expect_slot || record_data !== expect_data) begin
           fail($sformatf("record slot %h, expected %h, or data wrong", record_slot, expect_slot));
         end
         records++;
-      end else if (record_valid) begin
+      end else if (record_valid || record_bank != 4'd0) begin
         fail("record write not expected");
       end
       expect_record = -1;
@@ -190,6 +196,7 @@ module plr_vc_miss_tb;
             m.tag = -1;
             m.due = 0;
             m.freed = -1;
+            m.made = cycle;
             misses.push_back(m);
             alloc_now++;
           end
@@ -253,6 +260,9 @@ module plr_vc_miss_tb;
         if (!found && !misses[i].sent && misses[i].freed < 0 && vtx_base + 35'(misses[i].index[15:1]) == vreq_addr) begin
           found = 1'b1;
           misses[i].sent = 1'b1;
+          if (cycle - misses[i].made < min_latency) begin
+            min_latency = cycle - misses[i].made;
+          end
           misses[i].tag = int'(vreq_tag);
           misses[i].due = cycle + 2 + int'($urandom % max_delay);
           tag_owner[vreq_tag] = i;
@@ -370,6 +380,11 @@ module plr_vc_miss_tb;
     drain();
     check_counts("after reset");
 
+    // The request is taken in the cycle it first shows, at the earliest
+    $display("minimum latency from an allocation to its request: %0d cycles", min_latency);
+    if (min_latency != 3) begin
+      fail($sformatf("minimum latency %0d, expected 3", min_latency));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,0 +1,98 @@
+# Sign-off of the slice, hardened once and placed four times
+include = "signoff/plr_slice.limits.toml"
+design = "designs/plr_slice.json"
+patience = 4
+
+[files]
+synth = "build/plr_slice/1_synth.v"
+odb = "build/plr_slice/6_final.odb"
+gds = "build/plr_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/plr_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/plr_slice.shift.sdc"]
+
+# Drivers and loads at every port, which the specification leaves to the block
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Port budgets from the top's floorplan (design plan, timing budgets)
+[[timing.port]]
+name = "job_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "mreq_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "irsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "ireq_ready"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "ireq_*"
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "rast_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "ft_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+# Macros with our own behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are swapped in and stitched by the flow's own script after synthesis"
