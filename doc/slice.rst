@@ -17,9 +17,9 @@ unit                 function                                              laten
 ``plr_list_fetch``   beat requests, four landing slots, list buffer writes job to ``lreq_valid`` 2, fill to ``list_wen`` 2
 ``plr_range_expand`` ring reads, word queue, expansion to IDs              word counted to ``id_valid`` 5
 ``plr_index_req``    request register, reorder buffer of 16 slots          ID to ``ireq_valid`` 3, answer to ``tri_valid`` 3
-``plr_vc_lookup``    tag read and compare, allocation, invalidation walk   defined by the vertex cache
-``plr_vc_miss``      vertex reads and record fills                         defined by the vertex cache
-``plr_tri_queue``    triangle queue, record reads, beat assembly           defined by the vertex cache
+``plr_vc_lookup``    tag read and compare, allocation, invalidation walk   triple to queue entry 4
+``plr_vc_miss``      vertex reads and record fills                         allocation to ``vreq_valid`` 3, fill to record 1
+``plr_tri_queue``    triangle queue, record reads, beat assembly           queue entry to ``out_valid`` 3
 ``plr_rast_out``     two-entry raster output register                      1
 ``plr_mreq_arb``     request merge, fill input register and routing        request 1, fill 1
 ``plr_ft_station``   two-entry attribute bus station                       1
@@ -157,8 +157,8 @@ each allocation and spreads allocations that arrive together over the
 following cycles.
 
 The three cache units reach the record SRAMs and tag register files
-through their own internal connections, which belong to the vertex cache's
-design and are not part of this boundary.
+through their own internal connections, which are listed with the cache's
+design in the section Vertex cache.
 
 Fabric requests and fills
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,3 +244,263 @@ port             set in the cycle after
 ``stat_tile``    a raster transfer of a beat with ``last`` set
 ``stat_vc_miss`` a cycle with ``vc_alloc`` high
 ================ =====================================================
+
+
+Vertex cache
+============
+
+The vertex cache turns every index triple into three 128-bit vertex records
+and their slot IDs, in list order. ``plr_vc_lookup`` owns the four tag
+register files and runs the lookup pipeline. ``plr_vc_miss`` owns the
+sixteen miss entries and sends the vertex reads. ``plr_tri_queue`` owns the
+eight record SRAMs, the queue of looked-up triangles and a two-entry beat
+buffer in front of the raster output. The queue's slot list doubles as the
+reference table, and each queued corner carries its own wait-for-fill bit, so
+apart from the tag rows the cache keeps no state for each slot.
+
+======================= ===================================================== =================
+parameter               value                                                 unit
+======================= ===================================================== =================
+``WAYS``                4                                                     ``plr_vc_lookup``
+banks and sets          4 banks by index [1:0], 64 sets by index [7:2]        ``plr_vc_lookup``
+miss entries            16, entry *n* is vertex read tag *n*                  ``plr_vc_miss``
+queue entries           8 (``DEPTH``)                                         ``plr_tri_queue``
+beat buffer             2 beats                                               ``plr_tri_queue``
+======================= ===================================================== =================
+
+``WAYS`` is a parameter of the lookup, but the 64-bit tag row and the 2-bit
+way field of the slot ID fix it at 4, and the unit stops elaboration for any
+other value.
+
+Tag rows
+--------
+
+A bank keeps one register file row a set and one 16-bit entry a way, way *w*
+in bits [16w+15:16w].
+
+==================== ======================================
+bits of entry *w*    contents
+==================== ======================================
+[7:0]                tag, index bits [15:8]
+[8]                  valid
+[11:9], way 0 only   the set's pseudo-LRU tree
+all others           0
+==================== ======================================
+
+We keep the pseudo-LRU tree in the row rather than in 768 flops. L2 writes
+the row on every lookup anyway, the victim's tag on a miss and the tree
+always, so the tree reaches the next lookups through the same forwarding as
+the tags. The invalidation walk writes every row to zero, which leaves every
+way invalid and every tree at zero.
+
+Bit 9 is the root of the tree, bit 10 the node of ways 0 and 1 and bit 11 the
+node of ways 2 and 3. A set bit means that the upper side goes next (ways 2
+and 3 at the root, way 1 or way 3 at a node). A lookup touches its way by
+turning every node on the way's path away from it. A miss takes the lowest
+invalid way that is not in use. Failing that it follows the tree from the
+root, turning away from any side with no way that is free, so a way in use
+is never the victim. When all four ways are in use there is no victim and
+the lookup stalls. These are the replacement rules of the lookup pipeline
+model.
+
+Lookup pipeline
+---------------
+
+A triple passes five registers on its way to the triangle queue.
+
+=============== ============================ ==================================================================
+stage           register                     work
+=============== ============================ ==================================================================
+intake          skid register                holds a triple that arrives while the triangle register is busy
+split           triangle register            picks the triangle's next group of lookups
+L0              group register               drives every bank's tag read address
+L1              L1 register                  compare with forwarding, hit or victim, stall
+L2              L2 register                  tag row write, miss allocation, queue entry
+L3              L3 register                  keeps the L2 write for forwarding
+=============== ============================ ==================================================================
+
+``tri_ready`` is a flop. It is high when the skid register will be empty and
+no walk runs.
+
+Equal indices are merged. Corner 1 joins corner 0 when their indices are
+equal, and corner 2 joins the first corner with its index. The other corners
+are owners, and each owner is one lookup. A group takes the owners in corner
+order, at most one a bank, so different indices in one bank are a bank
+conflict and wait for the next group. Examples:
+
+======================== ====================== ==========================================
+triangle                 banks                  groups
+======================== ====================== ==========================================
+(4, 5, 6)                0, 1, 2                one
+(0x0105, 0x0106, 0x0205) 1, 2, 1                {0x0105, 0x0106}, then {0x0205}
+(6, 6, 7)                2, 2, 3                one, corner 1 takes corner 0's slot
+(8, 12, 16)              0, 0, 0                three
+======================== ====================== ==========================================
+
+The four banks move in lockstep with one group in each stage, and a group
+that holds in L1 holds every bank. An empty beat is a group with no lookup
+and takes one queue entry like a triangle.
+
+In L1 every bank compares the row that its register file returns with the
+writes of L2 and L3 forwarded over it. L2 has not written its row yet, and
+L3's write landed on the edge that latched L1's read, which returns the old
+row, so both are needed. A way that L2 or L3 allocated in the same set takes
+their tag, the newer of the two trees replaces the row's, and the ways that
+L2 and L3 touched count as in use. Since L2 touched its way last, the tree
+also shows both ways as the most recently used ones.
+
+The L1 register holds, for each bank, the ways of its set that the triangle
+queue still holds. The queue answers two probes every cycle, one for the
+sets of the group in L0 and one for the sets in L1, and L1 takes the first
+when it loads a new group and the second when it holds. A probe leaves out
+the queue entry that releases its slots in that cycle. Together with L2 and
+L3 this gives exactly the ways that are in use in the current cycle: a slot
+is in use from the L2 cycle that allocates or hits it until the cycle after
+its triangle's last record read.
+
+A group holds in L1 when one of its misses finds every way of its set in
+use, or when it has more misses than the free miss entries that L2 leaves
+(``miss_free`` less L2's allocations). While it holds, L0 holds too, L2 gets
+a bubble, and every bank of the group reads its own row again, so that each
+cycle compares a fresh row with L3's write forwarded over it. A group that
+starts a triangle also needs a queue entry that no group in L1 or L2 has
+claimed, and otherwise waits in L0. The queue reads records whatever the
+lookup does, and a triangle needs at most three of the four ways of a set,
+so the triangles that hold a full set leave and the stall ends.
+
+A hit on a slot whose record has not been written waits for its fill. That
+is the case when ``fill_pending`` shows a miss entry for the way, or when L2
+allocates the way in this cycle. A miss always waits.
+
+On ``walk_start`` the lookup writes all 64 rows of every bank to zero, one
+row a cycle, and ``walk_busy`` is high from the next cycle for exactly 64
+cycles.
+
+Miss unit
+---------
+
+An entry holds the index and way of one allocation, and its number is the
+tag of its vertex read. Allocations from L2 take free entries in bank order
+from the head of a ring of free entries, and a returned entry joins the ring
+at its tail. Each free entry keeps its own place in the ring, so that an
+allocation compares places and never reads the ring.
+
+Entries waiting to be sent are picked round robin into a pick register and
+from there into the request register, whose address is ``vtx_base`` plus
+index [15:1]. When ``vfill_valid`` brings the beat back, ``vfill_tag``
+selects the entry, index bit 0 selects the half, and the record write to the
+triangle queue follows one cycle later. The entry is free from the same
+edge. A beat whose entry waits for no fill is dropped, so that it cannot
+write a record into a slot. ``fill_pending`` marks, for the set of every bank in L1, the ways that
+have an entry waiting for its fill.
+
+``vc_alloc`` is a flop. Allocations that arrive together are counted and
+sent as one pulse a cycle, and the unit is not idle while a pulse is owed.
+
+Triangle queue
+--------------
+
+L2 writes every group into the queue. A group that starts a triangle takes
+the tail entry, later groups add their corners to it, and the final group
+marks it complete. A record write clears the wait bit of every queued
+corner with its slot, including a corner that is entered in that cycle.
+
+The head triangle is read once it is complete and no corner waits. Each bank
+reads one slot a cycle, so corners of one bank with different slots are read
+one after another in corner order, and equal indices share one read. A bank
+that takes a record write in a cycle is not read in it, so the fill wins and
+the read follows in the next cycle. Both SRAMs of a bank are addressed by
+{set, way}, the low half of the record in ``u_record_lo`` and the high half
+in ``u_record_hi``.
+
+The data of a read is at the SRAM outputs for one cycle only, and
+``out_ready`` of the raster output register says nothing about the next
+cycle, so a triangle starts its reads only with a beat buffer entry reserved
+for it. The reads land in that entry one cycle later, and the beat is valid
+once all three records are in. With two entries one beat can be offered
+while the next one lands, which gives one beat a cycle. An empty beat takes
+an entry, reads nothing and is filled with zeros.
+
+The head moves on in the cycle of its last read, so that the next triangle
+can read in the next cycle, and the entry releases its slots one cycle
+later. By then the last read has been latched, and no record write can
+reach the slot before that.
+
+Internal nets
+-------------
+
+============================ ===== ============================================ ===============================================
+signal                       width from and to                                  meaning
+============================ ===== ============================================ ===============================================
+``entry_valid``              1     ``plr_vc_lookup`` to ``plr_tri_queue``       a group in L2
+``entry_first``              1     ``plr_vc_lookup`` to ``plr_tri_queue``       the group starts a triangle
+``entry_final``              1     ``plr_vc_lookup`` to ``plr_tri_queue``       the group completes the triangle
+``entry_corner``             3     ``plr_vc_lookup`` to ``plr_tri_queue``       corners served by the group
+``entry_slot0`` to ``2``     10    ``plr_vc_lookup`` to ``plr_tri_queue``       slot of each corner
+``entry_wait``               3     ``plr_vc_lookup`` to ``plr_tri_queue``       the corner's record is not written yet
+``entry_dup``                3     ``plr_vc_lookup`` to ``plr_tri_queue``       {idx2 = idx1, idx2 = idx0, idx1 = idx0}
+``entry_attr``               4     ``plr_vc_lookup`` to ``plr_tri_queue``       attribute bits of the beat
+``entry_last``               1     ``plr_vc_lookup`` to ``plr_tri_queue``       the tile's final beat
+``entry_empty``              1     ``plr_vc_lookup`` to ``plr_tri_queue``       a beat with no triangle
+``queue_free``               4     ``plr_tri_queue`` to ``plr_vc_lookup``       free queue entries, a register
+``next_set``                 24    ``plr_vc_lookup`` to ``plr_tri_queue``       set of each bank in L0, bank *b* in [6b+5:6b]
+``hold_set``                 24    ``plr_vc_lookup`` to both other units        set of each bank in L1
+``next_used``, ``hold_used`` 16    ``plr_tri_queue`` to ``plr_vc_lookup``       ways still held after this cycle, [4b+w]
+``alloc_valid``              4     ``plr_vc_lookup`` to ``plr_vc_miss``         a miss in L2, one bit a bank
+``alloc_index``              64    ``plr_vc_lookup`` to ``plr_vc_miss``         its index, bank *b* in [16b+15:16b]
+``alloc_way``                8     ``plr_vc_lookup`` to ``plr_vc_miss``         its way, bank *b* in [2b+1:2b]
+``miss_free``                5     ``plr_vc_miss`` to ``plr_vc_lookup``         free miss entries, a register
+``fill_pending``             16    ``plr_vc_miss`` to ``plr_vc_lookup``         ways of ``hold_set`` waiting for a fill, [4b+w]
+``record_valid``             1     ``plr_vc_miss`` to ``plr_tri_queue``         record write
+``record_bank``              4     ``plr_vc_miss`` to ``plr_tri_queue``         its bank, one-hot, from its own flops
+``record_slot``              10    ``plr_vc_miss`` to ``plr_tri_queue``         its slot
+``record_data``              128   ``plr_vc_miss`` to ``plr_tri_queue``         the record
+============================ ===== ============================================ ===============================================
+
+None of these has a ready. The lookup sends a group that starts a triangle
+only when a queue entry is free for it and allocates only into free miss
+entries, and the queue takes every record write in its cycle. The probes
+and ``fill_pending`` are combinational answers to registered sets and are
+registered or used by the lookup in the same cycle.
+
+Timing and throughput
+---------------------
+
+============================================================ ======
+path                                                         cycles
+============================================================ ======
+triple taken to its queue entry in L2                        4
+queue entry of a filled triangle to ``out_valid``            3
+allocation in L2 to ``vreq_valid``                           3
+``vfill_valid`` to the record write                          1
+record write to the first read of a head that waited for it  1
+============================================================ ======
+
+A triangle whose distinct indices fall in distinct banks and hit goes
+through at one a cycle, with its records read and its beat assembled without
+a bubble.
+
+L1 is the tight stage. The row comes out of the register file about 230 ps
+after the clock, and a stall must still change the next read address before
+the register file's setup. The stage registers of the lookup therefore sit on
+gated clocks, so that the stall drives a few clock gates instead of every
+flop, the read enable does not depend on the stall, and the choice between
+the two probe answers is made after their flops. The record SRAM address is
+driven from a one-hot queue head, and the bank of a record write comes
+one-hot from its own flops.
+
+The first synthesis of each unit alone (yosys, mapped to the kit's LVT
+cells at SS, with the macros as black boxes) gives the counts below. A placed
+estimate of each unit alone, with ideal clocks, 30 ps of uncertainty and a 5%
+late derate, meets setup. The lookup's path from a tag row to the next read
+address closes with only 0 to 5 ps to spare from run to run, while the
+record SRAM inputs keep about 15 ps once the SRAMs' early clock is counted.
+No slice-level timing has been run.
+
+================== ======= ===== ============= =========================
+unit               cells   flops clock gates   macros
+================== ======= ===== ============= =========================
+``plr_vc_lookup``  2,135   509   5             4 ``fakeregfile_64x64``
+``plr_vc_miss``    3,545   606   17
+``plr_tri_queue``  7,104   1,270 8             8 ``fakeram_256x64``
+================== ======= ===== ============= =========================

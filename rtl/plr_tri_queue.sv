@@ -48,6 +48,11 @@ module plr_tri_queue #(
 
   localparam int PTR = $clog2(DEPTH);
 
+  // The tail pointer wraps at a power of two
+  if ((1 << PTR) != DEPTH || DEPTH < 2) begin : g_depth_check
+    $error("plr_tri_queue: DEPTH must be a power of two");
+  end
+
   // Queue entries
   logic [DEPTH-1:0] q_valid;
   logic [DEPTH-1:0] q_complete;

@@ -69,6 +69,7 @@ module plr_vc_miss (
   logic               pick_load;
 
   // Fill return
+  logic               fill_take;
   logic [7:0]         fill_index;
   logic [1:0]         fill_way;
   logic               record_clk;
@@ -94,6 +95,10 @@ module plr_vc_miss (
 
   assign free_tail = free_head + miss_free[3:0];
 
+  // A beat for an entry that waits for none is dropped, so that it can
+  // never write a record into a slot
+  assign fill_take = vfill_valid & entry_busy[vfill_tag];
+
   // Free ring and entry state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,14 +114,14 @@ module plr_vc_miss (
       // while a fill is outstanding, so the returned entry takes the
       // place after the last free one.
       for (int e = 0; e < ENTRIES; e++) begin
-        if (vfill_valid && vfill_tag == 4'(e)) begin
+        if (fill_take && vfill_tag == 4'(e)) begin
           entry_place[e] <= free_tail;
         end
       end
       free_head <= free_head + 4'(alloc_count);
-      miss_free <= miss_free - 5'(alloc_count) + {4'd0, vfill_valid};
+      miss_free <= miss_free - 5'(alloc_count) + {4'd0, fill_take};
       for (int e = 0; e < ENTRIES; e++) begin
-        if (vfill_valid && vfill_tag == 4'(e)) begin
+        if (fill_take && vfill_tag == 4'(e)) begin
           entry_busy[e] <= 1'b0;
           entry_sent[e] <= 1'b0;
         end
@@ -133,8 +138,19 @@ module plr_vc_miss (
   // Index and way of each entry, one gated clock an entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic        entry_clk;
+    logic [15:0] take_index;
+    logic [1:0]  take_way;
     logic [15:0] index;
     logic [1:0]  way;
+
+    always_comb begin
+      take_index = 16'd0;
+      take_way = 2'd0;
+      for (int b = 0; b < 4; b++) begin
+        take_index = take_index | (alloc_index[16 * b +: 16] & {16{entry_take[e][b]}});
+        take_way = take_way | (alloc_way[2 * b +: 2] & {2{entry_take[e][b]}});
+      end
+    end
 
     plr_clock_gate u_entry_gate (
       .clk         (clk),
@@ -144,14 +160,8 @@ module plr_vc_miss (
     );
 
     always_ff @(posedge entry_clk) begin
-      index <= '0;
-      way <= '0;
-      for (int b = 0; b < 4; b++) begin
-        if (entry_take[e][b]) begin
-          index <= alloc_index[16 * b +: 16];
-          way <= alloc_way[2 * b +: 2];
-        end
-      end
+      index <= take_index;
+      way <= take_way;
     end
 
     assign entry_index[e] = index;
@@ -168,7 +178,7 @@ module plr_vc_miss (
     end
   end
 
-  // Round-robin pick of the oldest-turn waiting entry
+  // Round-robin pick of a waiting entry
   assign waiting = entry_busy & ~entry_sent;
 
   always_comb begin
@@ -233,22 +243,22 @@ module plr_vc_miss (
       record_valid <= 1'b0;
       record_bank <= 4'd0;
     end else begin
-      record_valid <= vfill_valid;
+      record_valid <= fill_take;
       for (int b = 0; b < 4; b++) begin
-        record_bank[b] <= vfill_valid & (fill_index[1:0] == 2'(b));
+        record_bank[b] <= fill_take & (fill_index[1:0] == 2'(b));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (vfill_valid) begin
+    if (fill_take) begin
       record_slot <= {fill_index[1:0], fill_index[7:2], fill_way};
     end
   end
 
   plr_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (vfill_valid),
+    .enable      (fill_take),
     .test_enable (test_mode),
     .gated_clk   (record_clk)
   );

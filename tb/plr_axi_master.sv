@@ -92,10 +92,6 @@ module plr_axi_master
     return op.id;
   endfunction
 
-  function bit finished(int id);
-    return results.exists(id);
-  endfunction
-
   task automatic collect(input int id, output axi_result_t answer);
     while (!results.exists(id)) begin
       @(posedge sample_tick);

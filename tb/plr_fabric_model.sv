@@ -49,7 +49,6 @@ module plr_fabric_model
   int     returns = 0;
   int     miss_requests = 0;
   longint first_request = -1;
-  longint last_request = -1;
   longint last_return = -1;
   longint last_miss = -1;
 
@@ -72,7 +71,6 @@ module plr_fabric_model
     returns = 0;
     miss_requests = 0;
     first_request = -1;
-    last_request = -1;
     last_return = -1;
     last_miss = -1;
   endfunction
@@ -161,7 +159,6 @@ module plr_fabric_model
         if (first_request < 0) begin
           first_request = cycle;
         end
-        last_request = cycle;
         if (requester(fab_req_tag) inside {REQ_INDEX, REQ_VERTEX}) begin
           miss_requests++;
           last_miss = cycle;

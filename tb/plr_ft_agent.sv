@@ -44,7 +44,6 @@ module plr_ft_agent
   longint stall_to = -1;
 
   // Counts
-  int words_in = 0;
   int words_out = 0;
   int exact_checks = 0;
 
@@ -176,7 +175,6 @@ module plr_ft_agent
         word.entered = cycle;
         flight.push_back(word);
         in_taken = 1'b1;
-        words_in++;
       end
 
       // Advance the model, east station first

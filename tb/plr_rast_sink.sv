@@ -30,7 +30,6 @@ module plr_rast_sink
   int     beats = 0;
   int     triangles = 0;
   int     tiles = 0;
-  int     dropped = 0;
   longint last_beat = -1;
   int     current_tile = -1;
   bit     tile_open = 1'b0;
@@ -51,7 +50,6 @@ module plr_rast_sink
     beats = 0;
     triangles = 0;
     tiles = 0;
-    dropped = 0;
     tile_open = 1'b0;
     current_tile = -1;
   endfunction
@@ -76,10 +74,7 @@ module plr_rast_sink
   always @(posedge drive_tick) begin
     if (!rst_n) begin
       rast_ready = 1'b0;
-      if (expected.size() != 0) begin
-        dropped += expected.size();
-        expected.delete();
-      end
+      expected.delete();
       waiting = 1'b0;
     end else if (random != null) begin
       valid_before = rast_valid;

@@ -287,7 +287,6 @@ module plr_top_tb;
   longint rst_n_fell = 0;
   longint rst_n_rose = -1;
   longint rst_axi_fell = 0;
-  longint rst_axi_rose = -1;
   bit     ft_ready_seen = 1'b0;
   bit     draw_open = 1'b0;
   bit     checking = 1'b0;
@@ -395,7 +394,7 @@ module plr_top_tb;
   endfunction
 
   // Watchdog
-  longint cycle_limit = 400000;
+  longint cycle_limit = 200000;
 
   always @(posedge post_tick) begin
     if (cycle > cycle_limit) begin
@@ -704,7 +703,6 @@ module plr_top_tb;
 
   task automatic release_rst_axi_n();
     rst_axi_n = 1'b1;
-    rst_axi_rose = cycle;
   endtask
 
   // IDLE after a reset of the clk domain: low through the tag walk, then high

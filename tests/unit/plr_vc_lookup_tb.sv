@@ -108,6 +108,7 @@ module plr_vc_lookup_tb;
     logic [1:0]  way [4];
     logic [3:0]  wait_fill;
     int          decided;
+    int          stalls;
   } group_t;
 
   tri_t        tris [$];
@@ -134,6 +135,8 @@ module plr_vc_lookup_tb;
   int          fills_done = 0;
   int          release_percent = 60;
   int          max_fill = 12;
+  int          min_fill = 0;
+  int          index_allocations [logic [15:0]];
   bit          hold_queue = 1'b0;
 
   int          errors = 0;
@@ -254,6 +257,7 @@ module plr_vc_lookup_tb;
       end
       g.closes = left == 3'd0;
       g.decided = -1;
+      g.stalls = 0;
       groups.push_back(g);
       t.group_count++;
     end while (left != 3'd0);
@@ -331,7 +335,12 @@ module plr_vc_lookup_tb;
             allocations++;
             l2_misses++;
             alloc_l2_cycle[slot_id(g.index[b], g.way[b])] = cycle;
-            fill_cycle[slot_id(g.index[b], g.way[b])] = cycle + 1 + int'($urandom % (max_fill + 1));
+            fill_cycle[slot_id(g.index[b], g.way[b])] = cycle + 1 + min_fill + int'($urandom % (max_fill + 1));
+            if (index_allocations.exists(g.index[b])) begin
+              index_allocations[g.index[b]]++;
+            end else begin
+              index_allocations[g.index[b]] = 1;
+            end
             busy_fills.push_back(int'(slot_id(g.index[b], g.way[b])));
           end
         end
@@ -497,6 +506,7 @@ module plr_vc_lookup_tb;
           next_decide++;
         end else begin
           stalls++;
+          groups[next_decide].stalls++;
           if (full) begin
             full_stalls++;
           end else begin
@@ -628,6 +638,119 @@ module plr_vc_lookup_tb;
     return 10'h3FF;
   endfunction
 
+  // The group that looks up corner k of triangle t
+  function automatic int group_of(input int t, input int k);
+    for (int g = tris[t].first_group; g < tris[t].first_group + tris[t].group_count; g++) begin
+      if (groups[g].lead[k]) begin
+        return g;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int allocations_of(input logic [15:0] v);
+    return index_allocations.exists(v) ? index_allocations[v] : 0;
+  endfunction
+
+  // Traces of the model check, with A to E in bank 0, set 1, each from a
+  // fresh walk
+  localparam logic [15:0] VA = 16'h0004;
+  localparam logic [15:0] VB = 16'h0104;
+  localparam logic [15:0] VC = 16'h0204;
+  localparam logic [15:0] VD = 16'h0304;
+  localparam logic [15:0] VE = 16'h0404;
+
+  task automatic model_traces();
+    int t;
+    int g;
+
+    // Stalled lookup with a stale row: D waits with every way in use, then
+    // misses instead of hitting E's way
+    walk();
+    index_allocations.delete();
+    add_triangle(VD, VD, VD, 1'b0);
+    drain("trace stale row stall, setup");
+    min_fill = 10;
+    add_triangle(VA, VB, VC, 1'b0);
+    add_triangle(VE, VD, VA, 1'b0);
+    t = tris.size() - 1;
+    drain("trace stale row stall");
+    g = group_of(t, 1);
+    if (groups[g].stalls == 0 || groups[g].miss[0] !== 1'b1 || tris[t].slot[1] === tris[t].slot[0]) begin
+      fail($sformatf("trace stale row stall: D stalled %0d cycles, miss %b, slot %h, E's slot %h", groups[g].stalls, groups[g].miss[0], tris[t].slot[1], tris[t].slot[0]));
+    end
+
+    // Stale row on a hold: the second A sits in L1 while another bank stalls
+    walk();
+    index_allocations.delete();
+    add_triangle(16'h0005, 16'h0105, 16'h0205, 1'b0);
+    add_triangle(VA, VB, 16'h0305, 1'b0);
+    add_triangle(VA, 16'h0405, VB, 1'b0);
+    drain("trace stale row hold");
+    if (allocations_of(VA) != 1 || allocations_of(VB) != 1) begin
+      fail($sformatf("trace stale row hold: A allocated %0d times, B %0d times", allocations_of(VA), allocations_of(VB)));
+    end
+    if (groups[group_of(tris.size() - 1, 1)].stalls == 0) begin
+      fail("trace stale row hold: 0x0405 did not stall");
+    end
+    min_fill = 0;
+
+    // Strips with the raster pipe ready, in three banks and in one
+    walk();
+    index_allocations.delete();
+    add_triangle(16'h0004, 16'h0005, 16'h0006, 1'b0);
+    add_triangle(16'h0006, 16'h0005, 16'h0007, 1'b0);
+    add_triangle(16'h0006, 16'h0007, 16'h0008, 1'b0);
+    add_triangle(VA, VB, VB, 1'b0);
+    add_triangle(VA, VB, VA, 1'b0);
+    drain("trace strips");
+    if (allocations_of(16'h0006) != 1 || allocations_of(VA) != 1 || allocations_of(VB) != 1) begin
+      fail("trace strips: an index of a strip was fetched twice");
+    end
+
+    // New allocation left unprotected: E must wait instead of taking D's
+    // new way
+    walk();
+    index_allocations.delete();
+    min_fill = 10;
+    add_triangle(VA, VB, VC, 1'b0);
+    add_triangle(VD, VE, VA, 1'b0);
+    t = tris.size() - 1;
+    drain("trace unprotected allocation");
+    if (groups[group_of(t, 1)].stalls == 0 || tris[t].slot[0] === tris[t].slot[1]) begin
+      fail("trace unprotected allocation: E did not wait or shares D's slot");
+    end
+    min_fill = 0;
+
+    // Two misses into a set of four resident, unused indices
+    add_triangle(16'h1005, 16'h1105, 16'h1205, 1'b0);
+    add_triangle(16'h1305, 16'h0001, 16'h0002, 1'b0);
+    drain("trace full set, setup");
+    add_triangle(16'h0105, 16'h0106, 16'h0205, 1'b0);
+    t = tris.size() - 1;
+    drain("trace full set");
+    if (tris[t].slot[0] === tris[t].slot[2]) begin
+      fail("trace full set: 0x0105 and 0x0205 share a slot");
+    end
+
+    // Three misses into a full set of unused ways take three ways
+    add_triangle(16'h0504, 16'h0604, 16'h0704, 1'b0);
+    t = tris.size() - 1;
+    drain("trace three misses");
+    if (tris[t].slot[0] === tris[t].slot[1] || tris[t].slot[0] === tris[t].slot[2] || tris[t].slot[1] === tris[t].slot[2]) begin
+      fail("trace three misses: two misses share a way");
+    end
+
+    // Merged corners release once, so every triangle leaves
+    add_triangle(VA, VA, VA, 1'b0);
+    add_triangle(VB, VB, VB, 1'b0);
+    add_triangle(VC, VC, VC, 1'b0);
+    add_triangle(VD, VD, VD, 1'b0);
+    add_triangle(VE, VE, VE, 1'b0);
+    add_triangle(VA, VB, VB, 1'b0);
+    drain("trace merged corners");
+  endtask
+
   initial begin
     for (int s = 0; s < 1024; s++) begin
       refs[s] = 0;
@@ -724,6 +847,8 @@ module plr_vc_lookup_tb;
       drain("eviction");
       $display("eviction: D decided in cycle %0d after a stall", decided_d);
     end
+
+    model_traces();
 
     // Random traffic over a few sets, so that sets fill and lookups stall
     random_triangles(3000, 12, 2);

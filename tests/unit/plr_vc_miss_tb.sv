@@ -79,6 +79,9 @@ module plr_vc_miss_tb;
   int          alloc_percent = 30;
   int          ready_percent = 70;
   int          max_delay = 20;
+  int          spurious_percent = 0;
+  int          spurious = 0;
+  bit          real_fill = 1'b0;
   bit          stop_alloc = 1'b0;
   logic        running = 1'b0;
   logic        last_vreq_valid = 1'b0;
@@ -159,6 +162,7 @@ module plr_vc_miss_tb;
 
     // Fills due in this cycle, at most one
     vfill_valid = 1'b0;
+    real_fill = 1'b0;
     if (running) begin
       foreach (misses[i]) begin
         if (!vfill_valid && misses[i].sent && misses[i].freed < 0 && misses[i].due <= cycle) begin
@@ -168,11 +172,24 @@ module plr_vc_miss_tb;
             vfill_data[32 * w +: 32] = $urandom;
           end
           expect_record = i;
+          real_fill = 1'b1;
           expect_slot = slot_of(misses[i].index, misses[i].way);
           expect_data = misses[i].index[0] ? vfill_data[255:128] : vfill_data[127:0];
           misses[i].freed = cycle;
           tag_owner[misses[i].tag] = -1;
         end
+      end
+    end
+
+    // A beat for an idle entry must be dropped
+    if (running && !vfill_valid && spurious_percent != 0 && ($urandom % 100) < spurious_percent) begin
+      int t;
+      t = $urandom % 16;
+      if (!dut.entry_busy[t]) begin
+        vfill_valid = 1'b1;
+        vfill_tag = 4'(t);
+        vfill_data = {8{$urandom}};
+        spurious++;
       end
     end
 
@@ -207,7 +224,7 @@ module plr_vc_miss_tb;
     if (alloc_now > max_in_cycle) begin
       max_in_cycle = alloc_now;
     end
-    model_free = model_free - alloc_now + int'(vfill_valid);
+    model_free = model_free - alloc_now + int'(real_fill);
     if (model_free < min_free) begin
       min_free = model_free;
     end
@@ -355,6 +372,19 @@ module plr_vc_miss_tb;
     run(1500);
     drain();
     check_counts("held requests");
+
+    // Returns for idle entries in between real ones
+    alloc_percent = 30;
+    ready_percent = 70;
+    max_delay = 20;
+    spurious_percent = 20;
+    run(2000);
+    spurious_percent = 0;
+    drain();
+    check_counts("spurious returns");
+    if (spurious == 0) begin
+      fail("no spurious return was sent");
+    end
 
     // Reset in mid traffic, then traffic again
     alloc_percent = 40;
