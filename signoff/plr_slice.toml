@@ -90,6 +90,11 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# The index tag SRAM of the top, which the slice's bench simulates around it
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
 # Scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
