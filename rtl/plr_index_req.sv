@@ -1,6 +1,6 @@
 // Index requests with a sixteen-entry reorder buffer.
 // Every ID takes the next slot in list order, and the slot number is the
-// request's tag. Waiting slots are picked oldest first into a pick register
+// request's tag. Waiting slots are picked in turn into a pick register
 // and from there into the request register, which holds its ID until the
 // bank grants it, and a retry answer makes its slot wait out a timer first.
 // Answers fill their slots in any order, and the head slot leaves as an
@@ -70,8 +70,9 @@ module plr_index_req (
   logic [3:0]  pick_slot;
   logic        pick_free;
   logic        pick_load;
-  logic [15:0] from_head;
-  logic [15:0] pick_from_head;
+  logic [15:0] from_start;
+  logic [15:0] pick_start;
+  logic [15:0] pick_from_start;
   logic [15:0] pick_any;
   logic [15:0] pick;
   logic [3:0]  pick_next;
@@ -87,23 +88,25 @@ module plr_index_req (
   assign release_head = ((slot_done & head_select) != 16'd0) & (~tri_valid | tri_ready);
   assign answer_fills = answer_valid & ~answer_retry;
 
-  // Oldest pending slot: first from the head upwards, then from slot 0
+  // Pending slots in turn, from the one after the last pick. Oldest first would let older
+  // slots that keep retrying misses starve a younger slot whose line is being filled, and
+  // the bank needs that slot's requests to finish the fill.
   always_comb begin
-    from_head = head_select;
+    from_start = pick_start;
     for (int level = 0; level < 4; level++) begin
-      from_head = from_head | (from_head << (1 << level));
+      from_start = from_start | (from_start << (1 << level));
     end
-    pick_from_head = 16'd0;
+    pick_from_start = 16'd0;
     pick_any = 16'd0;
     for (int i = 15; i >= 0; i--) begin
-      if (slot_pending[i] && from_head[i]) begin
-        pick_from_head = 16'd1 << i;
+      if (slot_pending[i] && from_start[i]) begin
+        pick_from_start = 16'd1 << i;
       end
       if (slot_pending[i]) begin
         pick_any = 16'd1 << i;
       end
     end
-    pick = ((slot_pending & from_head) != 16'd0) ? pick_from_head : pick_any;
+    pick = ((slot_pending & from_start) != 16'd0) ? pick_from_start : pick_any;
     pick_next = 4'd0;
     for (int i = 0; i < 16; i++) begin
       if (pick[i]) begin
@@ -116,6 +119,14 @@ module plr_index_req (
   assign request_free = ~ireq_valid | ireq_ready;
   assign pick_free = ~pick_valid | request_free;
   assign pick_load = pick_free & (slot_pending != 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_start <= 16'd1;
+    end else if (pick_load) begin
+      pick_start <= {pick[14:0], pick[15]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -281,7 +281,9 @@ module plr_vc_lookup #(
   );
 
   always_ff @(posedge t_clk) begin
-    t_idx <= in_idx;
+    for (int k = 0; k < 3; k++) begin
+      t_idx[k] <= in_idx[k];
+    end
     t_attr <= in_attr;
     t_last <= in_last;
     t_empty <= in_empty;
@@ -360,11 +362,15 @@ module plr_vc_lookup #(
 
   always_ff @(posedge g_clk) begin
     g_look <= select_look;
-    g_index <= select_index;
+    for (int k = 0; k < 4; k++) begin
+      g_index[k] <= select_index[k];
+    end
     g_first <= t_first;
     g_final <= (t_left & ~select) == 3'd0;
     g_corner <= t_empty ? 3'd0 : select_corner;
-    g_bank <= t_bank;
+    for (int k = 0; k < 3; k++) begin
+      g_bank[k] <= t_bank[k];
+    end
     g_dup <= t_dup;
     g_attr <= t_attr;
     g_last <= t_last;
@@ -505,11 +511,15 @@ module plr_vc_lookup #(
 
   always_ff @(posedge l1_clk) begin
     l1_look <= g_look;
-    l1_index <= g_index;
+    for (int k = 0; k < 4; k++) begin
+      l1_index[k] <= g_index[k];
+    end
     l1_first <= g_first;
     l1_final <= g_final;
     l1_corner <= g_corner;
-    l1_bank <= g_bank;
+    for (int k = 0; k < 3; k++) begin
+      l1_bank[k] <= g_bank[k];
+    end
     l1_dup <= g_dup;
     l1_attr <= g_attr;
     l1_last <= g_last;
@@ -534,15 +544,23 @@ module plr_vc_lookup #(
 
   always_ff @(posedge l2_clk) begin
     l2_look <= l1_look;
-    l2_index <= l1_index;
+    for (int k = 0; k < 4; k++) begin
+      l2_index[k] <= l1_index[k];
+    end
     l2_miss <= miss;
-    l2_way <= way;
-    l2_plru <= plru_view;
+    for (int k = 0; k < 4; k++) begin
+      l2_way[k] <= way[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      l2_plru[k] <= plru_view[k];
+    end
     l2_wait <= pending;
     l2_first <= l1_first;
     l2_final <= l1_final;
     l2_corner <= l1_corner;
-    l2_bank <= l1_bank;
+    for (int k = 0; k < 3; k++) begin
+      l2_bank[k] <= l1_bank[k];
+    end
     l2_dup <= l1_dup;
     l2_attr <= l1_attr;
     l2_last <= l1_last;
@@ -580,10 +598,16 @@ module plr_vc_lookup #(
   end
 
   always_ff @(posedge clk) begin
-    l3_index <= l2_index;
+    for (int k = 0; k < 4; k++) begin
+      l3_index[k] <= l2_index[k];
+    end
     l3_miss <= l2_miss;
-    l3_way <= l2_way;
-    l3_plru <= l2_plru_new;
+    for (int k = 0; k < 4; k++) begin
+      l3_way[k] <= l2_way[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      l3_plru[k] <= l2_plru_new[k];
+    end
   end
 
   // Invalidation walk, every bank's row in one cycle
