@@ -7,17 +7,28 @@ the specification and the plan. They worked concrete cases through it step by
 step, recomputed its budgets and reported only faults they could show, each with
 its failing case. The plan was then fixed as the table says. Findings R1 to R10
 come from that review. Cases S1 to S4 come from a second review of the fixed
-plan under the same rules.
+plan under the same rules. S5 was not found by a review. The latency bench
+found it in the RTL, and it is listed because the table tracks the hazards of
+the design.
 
-Bench runs are named by their ``+test=`` argument to the top-level testbench.
-The two Murphi models (the vertex cache protocol model and the lookup pipeline
-model) run under ``make model``. The latency bench checks the bus latencies
-cycle-exact at the slice ports. Nothing in the covered-by column has run yet,
-so every test and run is marked planned.
+Runs of the top-level testbench are named by their plusargs. The sign-off
+command's bench check runs all twelve of them on the RTL. The latency bench
+(``make -C tests/latency latency``) checks the bus latencies cycle-exact at the
+slice ports over 24 seeds and counts each collision case, and it fails if a case
+never occurs. The four-state reset simulation
+(``make -C tests/latency fourstate``) runs the top in Icarus through power-up,
+``rst_n`` alone mid-draw and ``rst_axi_n`` alone, with both resets held at their
+minimum lengths. The two
+Murphi models (the vertex cache protocol model and the lookup pipeline model)
+and their seeded faults run under ``make -C model/murphi model`` and
+``make -C model/murphi faults``, and the slice's unit benches under
+``tests/unit/run.sh``. A row is marked passed when every run in its covered-by
+column has run and passed. A run that needs a layout is still planned, since no
+placement or routing exists yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 7 27 26 8
+   :widths: 5 24 6 24 29 12
 
    * - id
      - failing case
@@ -37,12 +48,19 @@ so every test and run is marked planned.
        drives the enable of the divider's clock gate, with no other state and
        no reset, so ``clk_axi`` runs in the master's phase through either
        reset.
-     - * ``+test=axi_phase``, with ``clk_axi_en`` in both phases against a
-         master on the SoC's clock
-       * ``+test=reset_clk_alone`` and ``+test=reset_axi_alone``, with AXI
-         traffic
-       * the four-state reset simulation
-     - planned
+     - * every top testbench run, with the AXI4-Lite master on the SoC's
+         clock and ``clk_axi_en`` in one phase, or with ``+axi_phase=1`` in
+         the other
+       * ``+test=reset +seed=5`` and ``+test=reset +seed=6 +axi_phase=1``,
+         ``rst_n`` alone mid-draw with START written during the reset and in
+         the first cycle after it
+       * ``+test=reset_axi +seed=7`` and
+         ``+test=reset_both +seed=8 +axi_phase=1``
+       * ``+test=sweep`` in both phases, ``rst_axi_n`` at 12 positions around
+         the START transfer and over 45 cycles around the DONE transfer
+       * the four-state reset simulation, 849 cycles with no control output
+         unknown
+     - passed in the bench check and the four-state reset simulation
    * - R2
      - Tag memories keep their bits through a reset, power up random and keep
        the last draw's vertices. A ``clk`` reset while bank 1 waits for a line of
@@ -57,11 +75,15 @@ so every test and run is marked planned.
        ``rst_n`` clears. All four macros get our own behavioural models,
        because the platform's ``fakeram_256x64`` model ORs each write into the
        old row.
-     - * ``+test=reset_mid_traffic``, from a random memory state and with an
-         access in the first ready cycle
-       * ``+test=draw_rebase``, two draws with different vertex-record bases
-         and the same indices
-     - planned
+     - * ``+test=reset +seed=5`` and ``+test=reset +seed=6 +axi_phase=1``,
+         ``rst_n`` alone at 16 cycles mid-draw, ``IDLE`` low through the tag
+         walk and no stale data in the next draw
+       * ``+test=random`` with seeds 1 to 3, with a new vertex-record base
+         over the same indices and a new index buffer, also run from a random
+         and from an all-ones initial state (``+verilator+rand+reset+2`` and
+         ``+verilator+rand+reset+1``)
+     - passed in the bench check and in the runs from random and all-ones
+       state
    * - R3
      - Returned beats come faster than the list buffer and the index banks can
        write them. Two list beats return in consecutive cycles, the 64-bit
@@ -74,10 +96,12 @@ so every test and run is marked planned.
      - The list buffer becomes the 1R1W ``fakeregfile_128x64``.
        ``plr_list_fetch`` and each index bank hold returned beats in a landing
        buffer and never have more reads outstanding than it holds.
-     - * ``+test=fill_burst``, list and index returns back to back at full
-         bus rate
-       * ``+test=single_prim_words``, which must run at one ID a cycle
-     - planned
+     - * ``+test=random`` with seeds 1 to 3, whose fabric model returns
+         beats back to back in bursts, with lists of single-ID words
+       * the list fetch's unit bench, with one return a cycle in any order
+       * the range expander's unit bench, which checks one ID a cycle on
+         lists of single-primitive words
+     - passed in the bench check and both unit benches
    * - R4
      - A new allocation is unprotected until its triangle is queued, and the
        lookup two behind reads a stale row. In triangle (0x0105, 0x0106, 0x0205)
@@ -90,10 +114,16 @@ so every test and run is marked planned.
      - A slot is referenced from the L2 cycle that allocates or hits it. L1
        treats the ways of the lookups in L2 and L3 as referenced and most
        recently used and forwards their tags from both stages.
-     - * the lookup pipeline model
-       * ``+test=vc_strip`` and ``+test=vc_same_set``, same-set lookups in
-         consecutive cycles with a stalled raster pipe
-     - planned
+     - * the lookup pipeline model (``vc_pipeline`` and
+         ``vc_pipeline_depth3``), and its faults ``pipeline_no_l3_forward``
+         and ``pipeline_no_pipe_reference``, each reported with its
+         counterexample
+       * the lookup unit bench, with the model's traces of the strip and of
+         the unprotected allocation
+       * ``+test=random``, with strips and same-set triangles behind a
+         stalled raster pipe
+     - passed in the Murphi runs, the lookup unit bench and the bench
+       check
    * - R5
      - Fabric reads that are outstanding at a ``clk`` reset return into reused
        tags. Slice 2 has vertex reads outstanding when ``rst_n`` asserts, reuses
@@ -104,10 +134,11 @@ so every test and run is marked planned.
        port that serves the block is reset by ``rst_n`` and drops the block's
        outstanding reads, and the interface specification states this as a
        rule of the port.
-     - ``+test=reset_mid_traffic``, in which the fabric model drops its
-       outstanding reads on ``rst_n`` and every later output is checked
-       against the reference model
-     - planned
+     - ``+test=reset +seed=5``, ``+test=reset +seed=6 +axi_phase=1`` and
+       ``+test=reset_both +seed=8 +axi_phase=1``, in which the fabric model
+       drops its outstanding reads on ``rst_n`` and every later output is
+       checked against the reference model
+     - passed in the bench check
    * - R6
      - The index round trip exceeds 7 cycles when slices meet on one bank or a
        line fill holds the port. All four slices hit bank 0 in one cycle. With a
@@ -118,9 +149,13 @@ so every test and run is marked planned.
        and a four-way meeting on different rows 7. Every request for the row
        being read is granted and the row is multicast. A line fill is written
        only in cycles without a grant. S4 later removed the holding buffers.
-     - the latency bench with ``+test=ibank_collide``, four slices on one bank,
-       on one row and on different rows, with a line fill pending
-     - planned
+       The RTL also writes a fill row under grants that all go to the set
+       being filled, and S5 makes sure that such grants come.
+     - the latency bench over 24 seeds, index round trip 4 to 7 cycles
+       against the bound of 7, with four slices on one bank on different rows
+       (4,757 to 43,812 times a seed) and on one row (110 to 752 times), each
+       also with a line fill pending
+     - passed in the latency bench, after the fix of S5
    * - R7
      - The top's first share of 2.0% of the static drop cannot be met with one
        source point per bump, since the record SRAMs alone put about 2 W/mm² in
@@ -128,9 +163,9 @@ so every test and run is marked planned.
      - high
      - Each bump is modelled by source points on every M9 strap under its 16 µm
        pad, and the 3% is split as 0.5% in the slice and 2.5% at the top.
-     - * ``signoff`` static IR at each level
+     - * the sign-off command's ``ir`` check at each level
        * the project's sum of both levels' drops for each rail
-     - planned
+     - planned, no layout yet
    * - R8
      - The spine cannot carry the east-west buses past the index banks. In a
        50 µm spine the 42 µm SRAMs block M1 to M4 and leave about 166 M4 tracks
@@ -141,7 +176,7 @@ so every test and run is marked planned.
        which also passes over the SRAMs.
      - the top's global route with no overflow, with its congestion map in the
        run record
-     - planned
+     - planned, no layout yet
    * - R9
      - Hold repair at the SRAM inputs is missing from the cell count and the
        slice size. The inputs need 55 ps of hold against under 30 ps of flop
@@ -150,9 +185,11 @@ so every test and run is marked planned.
      - medium
      - Each SRAM is clocked about 40 ps ahead of its registers, the kit's delay
        cells cover the rest, and the slice is sized with that repair included.
-     - the run record of the first routed slice, with its hold buffer count and
-       utilization
-     - planned
+     - the run record of the first routed slice, with its hold buffer count
+       after routing and its utilization, against the 20% growth for taps,
+       clock tree, hold and repair that the slice's sizing allows over the
+       first synthesis
+     - planned, no routed slice yet
    * - R10
      - The cell ceiling at twice the estimate lets a slice of up to 52,000
        cells pass, twice the size that the floorplan was drawn for.
@@ -161,9 +198,13 @@ so every test and run is marked planned.
        move, so the estimate is tracked apart from it. The count at the first
        synthesis is recorded for each level, and the design is matched to it
        through ``WAYS`` or by correcting the planned size.
-     - * the cell counts of the first synthesis in the run table
+     - * the cell counts of the first synthesis. The slice has 32,643 cells
+         against the 26,000 planned, and the top's unit synthesis about
+         16,900 of its own against 14,000. ``WAYS`` stays at 4 and the slice's
+         planned size is corrected to about 33,000 cells (the design plan,
+         section Sizing parameter).
        * the placed counts in the README
-     - planned
+     - synthesis counts recorded, placed counts planned
    * - S1
      - Two index banks could answer one slice in the same cycle, and
        ``irsp_*`` has no ready.
@@ -172,11 +213,11 @@ so every test and run is marked planned.
        after its grant, and a slice has one request register, so a slice gets
        at most one return a cycle. A miss is answered with a retry at the same
        latency and asked again, so no return comes out of band.
-     - * the latency bench, which checks every return three cycles after its
-         grant
-       * ``+test=ibank_collide``
-       * ``+test=ibank_retry``, several slices missing on one line
-     - planned
+     - * the latency bench over 24 seeds, in which every grant is answered
+         exactly 3 cycles later, also while a fill is pending
+       * ``+test=random`` with seeds 1 to 3, with misses and index-bank and
+         row collisions
+     - passed in the latency bench and the bench check
    * - S2
      - A lookup stalled in L1 because every way is referenced keeps its stale
        tag row. Once the lookups ahead have left L2 and L3 it can hit a tag they
@@ -184,10 +225,12 @@ so every test and run is marked planned.
      - high
      - Fixed in the pipeline rules. A stalled lookup reads its tag row again in
        every cycle, with the L2 and L3 forwarding applied.
-     - * the lookup pipeline model, whose switch for the old rule shows the
-         counterexample
-       * ``+test=vc_stall_evict``
-     - planned
+     - * the lookup pipeline model, whose seeded fault
+         ``pipeline_stale_row_stall`` restores the old rule and gives the
+         counterexample, and ``pipeline_stale_row_hold`` for a hold from
+         another bank
+       * the lookup unit bench, with both stale-row traces of the model
+     - passed in the Murphi runs and the lookup unit bench
    * - S3
      - The raster pipe could not tell which tile a triangle belongs to, and an
        empty tile left no beat at all.
@@ -196,10 +239,11 @@ so every test and run is marked planned.
        one beat that has ``last`` set. An empty tile, or a list whose final word
        emits nothing, ends with an extra beat marked ``empty``. The beat's five
        attribute bits became four attribute bits and the ``empty`` flag.
-     - * ``+test=empty_tiles``, with empty tiles, lists that end in a word
-         that emits nothing, and reserved words
+     - * ``+test=random`` with seeds 1 to 3, with empty tiles, lists that end
+         in a word that emits nothing, and reserved words
+       * ``+test=regs``, with a draw of no tiles
        * the scoreboard's check of tile order and last beats in every run
-     - planned
+     - passed in the bench check
    * - S4
      - Sustained contention on one index bank took hits to 10 cycles with the
        holding buffers at the banks.
@@ -207,6 +251,25 @@ so every test and run is marked planned.
      - The holding buffers are removed. The bank's grant goes back to the
        slice's request register in the same cycle, so each slice has one
        ungranted request and waits at most three cycles, which gives 4 + 3 = 7.
-     - the latency bench with a sustained ``+test=ibank_collide``, checking
-       every request against the bound of 7
-     - planned
+     - the latency bench over 24 seeds, with thousands of four-slice meetings
+       on one bank in every seed. Every slice waited 0 to 3 cycles for its
+       grant, and every round trip took 4 to 7 cycles against the bound of 7.
+     - passed in the latency bench
+   * - S5
+     - An index bank's line fill can be written only in a cycle with no grant
+       or with grants only for the set being filled. Each slice sent its
+       oldest waiting request first. Its older reorder slots retried misses to
+       other sets of the bank, which cannot start a fill while one is in
+       progress, and together with the other slices they kept a request on the
+       bank in every cycle. The one slot whose grant would have let the fill
+       write was never sent, and the fill waited forever.
+     - high
+     - Found by the latency bench on seeds 19 and 24, not by a review. A slice
+       now picks its waiting requests in turn, round robin from the slot after
+       the last pick, so the slot that asks for the line being filled reaches
+       the bank, and its grant gives the fill a cycle.
+     - * the latency bench over 24 seeds, among them seeds 19 and 24, whose
+         draws keep a fill open while the four slices keep its bank busy in
+         every cycle
+       * every top testbench run
+     - passed in the latency bench on all 24 seeds and in the bench check

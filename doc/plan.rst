@@ -32,9 +32,11 @@ tile's final beat carries ``last``.
 
 Everything that can be seen at the ports and registers is given in the
 interface specification. This plan explains the structure behind it, the
-floorplan and the clocking. No synthesis, placement or sign-off run exists yet,
-so every size, timing and power figure below is either a plan estimate or read
-from the kit's views. The section `Figures and runs`_ says which.
+floorplan and the clocking. The cell counts come from the first synthesis of
+the slice and from the top's unit synthesis. No placement, routing or layout
+sign-off run exists yet, so every other size, timing and power figure below is
+either a plan estimate or read from the kit's views. The section
+`Figures and runs`_ says which.
 
 
 Levels and partitioning
@@ -46,12 +48,13 @@ budgets must hold in each of its four placed contexts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 22 12 14 8 10 8
+   :widths: 8 11 19 11 12 12 7 11 9
 
    * - level
      - module
      - instances
      - planned cells
+     - first synthesis
      - specification's ceiling
      - SRAMs
      - signal layers
@@ -59,7 +62,8 @@ budgets must hold in each of its four placed contexts.
    * - slice
      - ``plr_slice``
      - ``u_slice0`` to ``u_slice3``, west to east, all R0
-     - 26,000
+     - 33,000
+     - 32,643
      - 52,000
      - 13
      - M1 to M6
@@ -68,19 +72,22 @@ budgets must hold in each of its four placed contexts.
      - ``plr_top``
      - one
      - 14,000 of its own
+     - about 16,900 of its own
      - 28,000
      - 12
      - M1 to M7
      - 2.5%
 
-The whole block has about 118,000 placed cells and 64 SRAM macros. The cut
-follows the data. Whatever is done once per tile (list, IDs, vertex lookups,
-triangles) lives in the slice, and whatever the four pipes have in common (index
-cache, fabric port, dispatch, registers, clock and reset) lives in the top. Every
-functional slice port is registered on the slice's side, with one exception.
-The index grant ``ireq_ready`` is decided combinationally in the top within the
-cycle of the request, because arbitration is folded into the first hop of the
-index round trip.
+The slice's planned size was 26,000 cells until its first synthesis and is now
+corrected to 33,000 (see `Sizing parameter`_). The top's count is that of its
+unit synthesis. The whole block comes to about 147,500 cells at synthesis and 64
+SRAM macros. The cut follows the data. Whatever is done once per tile (list,
+IDs, vertex lookups, triangles) lives in the slice, and whatever the four pipes
+have in common (index cache, fabric port, dispatch, registers, clock and reset)
+lives in the top. Every functional slice port is registered on the slice's side,
+with one exception. The index grant ``ireq_ready`` is decided combinationally in
+the top within the cycle of the request, because arbitration is folded into the
+first hop of the index round trip.
 
 The two modes are ``func`` and ``shift``. Setup is judged at SS (0.63 V, 100 C)
 and hold at SS and FF.
@@ -113,19 +120,22 @@ units in order.
      - 1,500
    * - ``plr_index_req``
      - holds one index request in its request register, keeps 16 reorder slots
-       and releases index triples in list order, resending retried IDs
+       and releases index triples in list order, sending its waiting requests
+       and retried IDs in turn
      - 2,500
    * - ``plr_vc_lookup``
-     - splits a triangle's three indices over the four banks and runs the
-       lookup pipeline of each bank
+     - owns the tag register files, the pseudo-LRU bits and the invalidation
+       walk, splits a triangle's three indices over the four banks and runs
+       the lookup pipeline of each bank
      - 7,000
    * - ``plr_vc_miss``
-     - miss queue of 16 entries, vertex fill requests and fill writes into the
-       record SRAMs
+     - owns the 16 miss entries, sends the vertex reads and passes each
+       returned record to the triangle queue
      - 3,000
    * - ``plr_tri_queue``
-     - in-order queue of slot triples, record reads once all three slots are
-       filled, triangle assembly
+     - owns the eight record SRAMs, the wait-for-fill bits and the reference
+       table, queues slot triples in order, reads the records once all three
+       slots are filled and assembles the triangle
      - 5,000
    * - ``plr_rast_out``
      - two-entry output register for the 420-bit raster beat
@@ -137,9 +147,10 @@ units in order.
      - merges list and vertex fabric requests and routes returned beats by tag
      - 1,000
 
-The unit estimates add up to the slice's 26,000 cells. The list buffer is a
-1R1W register file, so the expander reads while fills write, and a list of
-single-primitive words still runs at one ID a cycle.
+The unit estimates add up to 26,000 cells, the slice's planned size before its
+first synthesis, which gave 32,643. The list buffer is a 1R1W register file, so
+the expander reads while fills write, and a list of single-primitive words still
+runs at one ID a cycle.
 
 Vertex cache
 ------------
@@ -149,9 +160,19 @@ sets, chosen by index bits [7:2], of ``WAYS`` = 4 ways, so it holds 256 vertices
 and the slice 1,024. A slot is named by its 10-bit slot ID {bank, set, way},
 which also goes out in the raster beat. A bank keeps its tags in one 1R1W 64x64
 register file, one row per set and one 16-bit entry per way. An entry holds the
-valid bit and the 8-bit tag (index bits [15:8]), and its other bits are spare.
-The bank's records sit in two 256x64 SRAMs side by side, both addressed by {set,
-way}, each holding 64 bits of the 128-bit record.
+8-bit tag (index bits [15:8]) in bits [7:0] and the valid bit in bit 8. Way 0's
+entry also holds the set's three pseudo-LRU bits in bits [11:9], and the other
+bits are written 0. The bank's records sit in two 256x64 SRAMs side by side,
+both addressed by {set, way}, each holding 64 bits of the 128-bit record.
+
+The work is split over three units. ``plr_vc_lookup`` owns the tag register
+files, the pseudo-LRU bits and the invalidation walk. ``plr_vc_miss`` owns the
+16 miss entries. ``plr_tri_queue`` owns the eight record SRAMs, the
+wait-for-fill bit of each queued corner and the reference table, which is the
+queue's own list of slots and is probed by the lookup in every cycle. The
+decisions that the Murphi models of the cache fixed, such as the merging of
+equal indices and the victim order, are listed in Vertex cache model checking,
+section Decisions for the specification.
 
 Each bank runs its own lookup pipeline:
 
@@ -168,9 +189,9 @@ L1
    specification asks compare, way select and forwarding to close.
 
 L2
-   On a miss the victim's tag entry is written with the way's write mask, a miss
-   queue entry is taken and the fill request is sent. The pseudo-LRU state is
-   updated on every lookup.
+   The tag row is written on every lookup, with the victim's tag on a miss and
+   the updated pseudo-LRU bits always. On a miss a miss queue entry is taken,
+   and the fill request is sent from it.
 
 L3
    The register file takes the tag write. A read whose address is latched on
@@ -184,12 +205,13 @@ The pipeline obeys these rules.
   referenced and most recently used, and their tags replace the stale entries
   of the row read. The L2 lookup has not written yet, and the L3 write landed on
   the edge that latched this lookup's read, so both must be forwarded.
-* When every way of the set is referenced, or the miss queue is full on a miss,
-  the lookup stalls in L1 and the lookups behind it hold. A stalled lookup reads
-  its tag row again in every cycle and applies the L2 and L3 forwarding to each
-  new read. Without the fresh read, a lookup that stalls while the lookups ahead
-  of it rewrite the set keeps a stale row once those lookups have left L3, and it
-  can hit an evicted tag and return another vertex's record.
+* When every way of the set is referenced, or the miss queue cannot take the
+  lookup's misses, the lookup stalls in L1 and the lookups behind it hold. A
+  stalled lookup reads its tag row again in every cycle and applies the L2 and
+  L3 forwarding to each new read. Without the fresh read, a lookup that stalls
+  while the lookups ahead of it rewrite the set keeps a stale row once those
+  lookups have left L3, and it can hit an evicted tag and return another
+  vertex's record.
 * A second miss to a vertex that is being fetched hits the allocated slot and
   waits for its fill.
 * A fill write and a record read to one bank in the same cycle are resolved in
@@ -210,10 +232,11 @@ would miss and fetch vertex 6 again into another way.
 A vertex miss reads the beat at ``job_vtx_base`` + *i*\[15:1] and keeps the low
 half for an even index and the high half for an odd one (the interface
 specification, section Vertex fills). The miss queue holds 16 entries, one for
-each vertex read that can be outstanding, so every return has a place to go.
-The triangle queue reads a triangle's three records when the triangle is at its
-head and its three slots are filled. Three records in three different banks are
-read in one cycle.
+each vertex read that can be outstanding, so every return has a place to go. A
+return whose tag no miss entry waits for is dropped, so that it cannot write a
+record into a slot. The triangle queue reads a triangle's three records when the
+triangle is at its head and its three slots are filled. Three records in three
+different banks are read in one cycle.
 
 
 Top
@@ -244,12 +267,18 @@ stores its lines in two 256x64 SRAMs (four rows a line) and its tags in one
    * - [26]
      - valid
      - the line is in the bank
-   * - [25:0]
+   * - [25:5]
+     - unused
+     - written 0
+   * - [4:0]
      - tag
-     - address bits [39:14] of the line
+     - ID bits [15:11] of the line's primitives
 
 Two lines that share a bank and a set lie a multiple of 16 KB apart in the index
-buffer, so address bits [39:14] tell them apart. The tag row has no pending bit.
+buffer, that is they differ in ID bits [15:11]. The cache is invalidated at
+every draw and ``INDEX_BASE`` stays constant within a draw, so those five bits
+are the whole tag, and the rest of the 26-bit tag field is written 0. The tag
+row has no pending bit.
 A bank has at most one line fill in progress, and it keeps that fill's set, tag
 and received halves in registers beside a two-beat landing buffer.
 
@@ -271,12 +300,20 @@ two returns in one cycle and no return comes out of band, which is why
 ``irsp_*`` needs no ready.
 
 The bank writes a landed line into its four data rows, and then the tag, in
-cycles in which it grants nothing. A hit therefore never waits for a fill, and
+cycles in which it grants nothing or grants only requests for the set being
+filled, which get retries anyway. A hit therefore never waits for a fill, and
 the fabric never waits for the bank, since the landing buffer holds the whole
-line. The price is that a fill waits for free cycles of its bank. The slices
-that wait for the line send only their retries meanwhile, which leaves such
-cycles, but the fill has no fixed bound while the other slices keep a request on
-the bank in every cycle.
+line. The price is that a fill needs such cycles of its bank. The slices that
+wait for the line ask for it again after every retry, and each grant for the
+set being filled lets a fill row be written.
+
+Those requests must reach the bank, so a slice sends its waiting requests in
+turn, round robin from the slot after the last one picked. With the oldest
+waiting request first, the latency bench found a livelock. A slice's older slots
+retried misses to other sets of the same bank, which cannot start a fill while
+one is in progress, and together with the other slices they kept a request on
+the bank in every cycle. The one slot whose grant would have let the fill write
+was never sent, and the fill waited forever.
 
 Other units
 -----------
@@ -290,7 +327,8 @@ Other units
      - cells (plan)
    * - ``plr_axi_regs``
      - AXI4-Lite slave on ``clk_axi`` with control, status, interrupt, bases,
-       tile count and counters
+       tile count and counters, its readies from registers and the write
+       address and data taken separately
      - 1,500
    * - ``plr_clk_div2``, ``plr_reset_sync``
      - clock divider and reset synchronizers, each behind its wrapper
@@ -315,7 +353,14 @@ Other units
      - 4,000 for the four
 
 The crossbar estimate still counts the holding buffers that have since been
-removed, and it will be corrected at the first synthesis.
+removed. The top's unit synthesis maps its own logic to about 16,900 cells in
+all, against the 14,000 planned and the specification's ceiling of 28,000.
+
+Dispatch latches the bases on the edge that takes START into the ``clk``
+domain, which is a ``clk_axi`` edge, so a ``rst_axi_n`` on that edge cannot
+turn the draw into one of zero tiles. ``IDLE`` reads 0 while a DONE event is
+still on its way into the register block, so that software never sees the
+block idle before DONE is set.
 
 
 Memories
@@ -494,11 +539,12 @@ both reset synchronizers released and every clock gate open. Each slice has 8
 chains from ``scan_in[i]`` to ``scan_out[i]``. The top has 8 chains at its
 ports, and chain *i* threads the top's own flops and then slices 0 to 3 in order
 before it reaches ``scan_out[i]``. The chain lengths follow from the flop counts
-of the first synthesis.
+of the first synthesis. The slice has 7,226 flops, about 900 a chain.
 
 Clock gating uses ``ICGx1`` behind ``plr_clock_gate`` on wide registers with a
 common load enable: the feedthrough stations, the raster output registers, the
-fill data stations and the landing buffers.
+fill data stations and the landing buffers. The lookup's stage registers are
+gated too. The slice's first synthesis has 58 clock gates.
 
 
 Floorplan
@@ -542,9 +588,12 @@ The slice's thirteen macros take 6,835 µm².
 At the specification's 52% utilization, counting standard cells and macros over
 the core, and with the 3:2 outline, the slice is sized by these formulas::
 
-   core   = (cell area + macro area) / 0.52
+   core   = (cell area x (1 + growth) + macro area) / 0.52
    width  = sqrt(1.5 x core)
    height = width / 1.5
+
+The growth covers the cells that the flow adds after synthesis: taps, the
+clock tree, hold buffers and timing repair. The flow assumes 20%.
 
 .. list-table::
    :header-rows: 1
@@ -555,25 +604,39 @@ the core, and with the 3:2 outline, the slice is sized by these formulas::
      - first synthesis
    * - standard cells
      - 26,000
-     - **to be filled from the first synthesis run**
-   * - cell area with taps, clock tree and repair
+     - 32,643
+   * - cell area
+     - about 3,900 µm²
+     - 4,567.6 µm²
+   * - growth for taps, clock tree, hold and repair
+     - about 700 µm²
+     - 20%, 913.5 µm²
+   * - cell area with growth
      - about 4,600 µm²
-     - **to be filled from the first synthesis run**
+     - 5,481.1 µm²
    * - macro area
      - 6,835 µm²
      - 6,835 µm²
    * - core
      - about 22,000 µm²
-     - from the formula
+     - 23,685 µm²
    * - outline
      - 182 x 121 µm
-     - from the formula
+     - 188.5 x 125.7 µm
 
-The plan's cell area takes 26,000 cells at about 0.15 µm² each with scan
-(3,900 µm²) and adds about 700 µm² for taps, the clock tree and hold repair.
-That gives (4,600 + 6,835) / 0.52 = 21,990 µm², a width of sqrt(1.5 x 21,990) =
-181.6 µm and a height of 121.1 µm. The slice is re-sized from the first
-synthesis by the same formula.
+The plan estimate took 26,000 cells at about 0.15 µm² each with scan
+(3,900 µm²) and about 700 µm² for taps, the clock tree and hold repair, which
+gave a core of 21,990 µm² and an outline of 181.6 x 121.1 µm. The first
+synthesis of the slice maps 32,643 cells to 4,567.6 µm², with 7,226 flops and
+58 clock gates. With the 20% growth that gives (4,567.6 x 1.2 + 6,835) / 0.52 =
+23,685 µm², a width of sqrt(1.5 x 23,685) = 188.5 µm and a height of
+125.7 µm. The rest of this plan uses that outline.
+
+The synthesized netlist still has plain flops. The flow's outline script
+applies the same formula to it, but it first adds the area by which each flop
+grows when it is swapped for its scan twin, and it rounds the die up to whole
+row pairs and site steps. The die that the flow draws is therefore somewhat
+larger than this figure.
 
 Slice placement
 ---------------
@@ -581,8 +644,8 @@ Slice placement
 The eight record SRAMs stand along the north edge in four facing pairs (MY and
 R0), one pair per bank, so that the two SRAMs of a bank share one pin channel.
 The row needs 8 x 16.72 = 133.8 µm of macros and four pin channels of about
-10 µm, 173.8 µm in all, which leaves about 8 µm of the 182 µm width. The row is
-42 µm deep. The four tag register files, in two facing pairs, and the list
+10 µm, 173.8 µm in all, which leaves about 15 µm of the 188.5 µm width. The row
+is 42 µm deep. The four tag register files, in two facing pairs, and the list
 buffer sit in the south half near the fill and index pins. The feedthrough
 station sits on the slice's vertical centre line, below the SRAM row, at the
 height of the feedthrough pins.
@@ -615,10 +678,11 @@ Block size
 ----------
 
 The four slices sit in one row, all in R0, with 10 µm channels that hold only
-top-level wires (the specification allows 12 µm). The row is 4 x 182 + 3 x 10 =
-758 µm long, and with about 10 µm of margin at each end the block is about
-780 µm wide. The spine is about 80 µm high and the slices 121 µm, and with about
-9 µm between them for the slices' south pins the block is about 210 µm high.
+top-level wires (the specification allows 12 µm). The row is
+4 x 188.5 + 3 x 10 = 784 µm long, and with about 10 µm of margin at each end the
+block is about 805 µm wide. The spine is about 80 µm high and the slices
+125.7 µm, and with about 9 µm between them for the slices' south pins the block
+is about 215 µm high.
 The fabric, AXI4-Lite, clock, reset and scan ports enter at the spine's west end,
 next to the fabric edge register, the arbiter, the registers and dispatch. The
 index banks take the centre of the spine, about 240 µm of it, so that no slice
@@ -799,7 +863,7 @@ between the slice and the top.
      - one registered link across up to about 400 µm of spine: about 60 ps of
        clock-to-output and about 160 ps of repeated wire, with the rest kept for
        detours and the crossbar's select. The longest runs, from slice 3 to the
-       west end (about 670 µm), need about 350 ps and also fit.
+       west end (about 700 µm), need about 360 ps and also fit.
    * - ``ireq_valid``, ``ireq_id``, ``ireq_tag`` out and ``ireq_ready`` in
      - 492.5 ps
      - 207.5 ps each way
@@ -849,7 +913,7 @@ spacing will come from the routed top. Lengths are plan estimates.
    * - fill
      - centre station, which also feeds the index banks and decodes
        ``fill_valid``
-     - spine centre, about 380 µm on
+     - spine centre, about 400 µm on
      - M6
      - edge *n*\+2
    * - fill
@@ -879,7 +943,7 @@ spacing will come from the routed top. Lengths are plan estimates.
      - edge *g*\+4
    * - feedthrough
      - station in slices 0 to 3
-     - each slice's centre line, about 90 µm from each edge, 10 µm channels
+     - each slice's centre line, about 94 µm from each edge, 10 µm channels
      - M4, M6
      - edges *n*\+1 to *n*\+4
 
@@ -904,9 +968,11 @@ spacing will come from the routed top. Lengths are plan estimates.
      - 4
      - 7
 
-The fill and feedthrough buses keep their spare cycles for a wire station if
-placement shows the need. The index bus has none to spare, so each of its hops
-must close in one cycle.
+The latency bench measured these cycle counts at the slice ports over 24
+seeds: 2 for every fill, 4 to 7 for the index round trip and 4 for the
+feedthrough. The fill and feedthrough buses keep their spare cycles for a wire
+station if placement shows the need. The index bus has none to spare, so each
+of its hops must close in one cycle.
 
 .. list-table:: Worst slack per stage from flat timing
    :header-rows: 1
@@ -950,7 +1016,7 @@ Static IR drop
 The specification allows 3% static drop per rail. It is split as 0.5%
 inside a slice and 2.5% from the bumps to the slice pins and the spine's cells,
 because the two drops add. The record SRAMs set the split. At 2.0 mW each, the
-eight of a slice put 16 mW into its north band of 182 x 42 µm, about 2 W/mm²,
+eight of a slice put 16 mW into its north band of 188.5 x 42 µm, about 2 W/mm²,
 and that current reaches the slices through the top's M8 and M9. The slice's own
 grid is fed through vias from above over its whole M6 area, so its current
 flows at most a strap pitch sideways, and its drop stays at a few tenths of a
@@ -975,19 +1041,34 @@ most 35% of the cells, as the specification requires.
 Sizing parameter
 ================
 
-The vertex cache's associativity is the parameter ``WAYS``, planned at 4. With
-2 ways the cache could not hold a triangle whose three vertices fall in one set,
-and the lookup would stall forever. With 8 ways and the same 256 records a bank
-the cache has 32 sets and needs a tag row of at least 72 bits (eight 9-bit
-tags), wider than the 64-bit register file. If the first synthesis misses the cell estimate, we correct the
-planned size rather than pad or cut function.
+The vertex cache's associativity is the parameter ``WAYS``, and it stays at 4.
+With 2 ways the cache could not hold a triangle whose three vertices fall in
+one set, and the lookup would stall forever. Three ways are not a power of two,
+so they fit neither the 2-bit way field of the slot ID nor the 64-bit tag row.
+With 8 ways and the same 256 records a bank the cache has 32 sets and needs a
+tag row of at least 72 bits (eight 9-bit tags), wider than the 64-bit register
+file.
+
+The first synthesis of the slice gave 32,643 cells against the estimate of
+26,000, 26% more. Since no other value of ``WAYS`` works, we keep the function
+and correct the planned size to about 33,000 cells a slice, with the outline
+derived in `Slice size`_.
 
 
 Figures and runs
 ================
 
-No run of any kind exists yet. The table says where each main figure comes
-from.
+The RTL passes the twelve runs of the top testbench under the sign-off
+command's bench check, the latency bench over 24 seeds and the four-state reset
+simulation. The four design runs of the vertex cache's Murphi models pass, and
+each seeded fault gives its counterexample (see Vertex cache model checking,
+sections Results and Seeded faults and bench tests). The sign-off command's
+mutant check has passed its bars at the top level, on the RTL before the fix of
+the index fill livelock (see `Index cache`_). At the slice level it is still
+open, with 21 of 30 mutants caught against a bar of 26. The slice has had its
+first synthesis and the top a synthesis of its own units. No placement,
+routing, timing or IR run exists yet. The table says where each main figure
+comes from.
 
 .. list-table::
    :header-rows: 1
@@ -997,14 +1078,24 @@ from.
      - value
      - source
    * - cells per slice and at the top
-     - 26,000 and 14,000
-     - plan estimate, first synthesis not yet run
+     - 32,643 and about 16,900 of its own (planned 33,000 and 14,000)
+     - first synthesis of the slice (ORFS yosys, hierarchical), the top's unit
+       synthesis
+   * - slice cell area, flops, clock gates
+     - 4,567.6 µm², 7,226, 58
+     - first synthesis of the slice
+   * - peak rate
+     - 4.000 triangles a cycle
+     - the top testbench's ``+test=workload`` run
+   * - bus latencies
+     - 2, 4 to 7 and 4 cycles
+     - the latency bench, 24 seeds
    * - macro sizes and pins
      - as in `Memories`_
      - the kit's LEF views
    * - slice outline, block outline
-     - 182 x 121 µm, about 780 x 210 µm
-     - derived from the plan estimates
+     - 188.5 x 125.7 µm, about 805 x 215 µm
+     - derived from the first synthesis with 20% growth
    * - SRAM timing
      - 218 ps, 50 ps
      - typical-only views, estimate

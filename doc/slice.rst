@@ -202,9 +202,12 @@ Index requests
 
 Every ID and every empty beat takes the next reorder slot in list order, and
 the slot number is ``ireq_tag``. An empty beat is marked filled at once and
-is never sent. The oldest slot that waits to be sent, counted from the head
-of the reorder buffer, moves into a pick register and from there into the
-request register, which keeps its ID and tag until ``ireq_ready``.
+is never sent. The slots that wait to be sent are taken in turn, starting
+after the last one picked, into a pick register and from there into the
+request register, which keeps its ID and tag until ``ireq_ready``. Taking them
+oldest first would let older slots that keep retrying misses starve a younger
+slot whose line a bank is filling, and the bank needs that slot's grants to
+write the fill.
 
 The answer on ``irsp`` is registered on the edge after it arrives. An entry
 fills its slot. A retry starts the slot's timer, and the ID goes into the pick
