@@ -77,6 +77,12 @@ modes = ["func"]
 input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.480]
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
 # Macros with our own behavioural models
 [[macro]]
 name = "fakeram_256x64"

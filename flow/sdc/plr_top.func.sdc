@@ -7,7 +7,7 @@ create_clock -name clk -period 937.5 [get_ports clk]
 # clk_axi is created on the divider's clock gate output, where it first exists as a clock.
 # The gate passes one clk pulse in two, so the clock rises with clk edge 1, falls with edge 2 and
 # repeats at edge 5. This is clk divided by 2 with the gated pulse's real high time.
-create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} [get_pins u_clk_div2/u_gate/u_icg/GCLK]
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} [get_pins u_clk_div/u_gate/u_icg/GCLK]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -26,8 +26,14 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# Drivers and loads, none on the clock port
+# Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+# The clock port gets its driver too, except when the slice's timing views are written:
+# write_timing_model would count the driver's delay into every arc of the view.
+if {![info exists ::env(PLR_NO_CLOCK_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 4 [all_outputs]
 
 # Fabric

@@ -1,0 +1,155 @@
+# Hulun-PLR implementation on OpenROAD-flow-scripts
+#
+# Every stage runs through scripts/run_stage, which redoes it only when the
+# content of its inputs has changed, never on file dates.
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+PYTHON_EXE ?= /opt/eda/bin/python3
+export NUM_CORES ?= 8
+export TMPDIR = /tmp
+
+SLICE_DIR = $(BUILD)/plr_slice
+TOP_DIR = $(BUILD)/plr_top
+RUN_STAGE = scripts/run_stage
+
+# The platform assigns DONT_USE_CELLS itself, so the list must come from the
+# command line. DFFHQx4 has no scan twin, and barring it makes yosys map
+# every flop to DFFHQN, which the scan swap replaces by SDFH. Unlike the
+# platform's list, SDFH stays free so that repair can size the scan flops.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Test inputs for the flow scripts themselves can stand in for the RTL and
+# SDC, and ORFS_ARGS passes further ORFS settings for a trial run
+ifneq ($(PLR_RTL),)
+ORFS += PLR_RTL='$(abspath $(PLR_RTL))'
+endif
+ifneq ($(ORFS_ARGS),)
+ORFS += $(ORFS_ARGS)
+endif
+SLICE_SDC ?= flow/sdc/plr_slice.func.sdc
+TOP_SDC ?= flow/sdc/plr_top.func.sdc
+
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/plr_slice/config.mk \
+  PLR_SDC=$(abspath $(SLICE_SDC)) \
+  RESULTS_DIR=$(abspath $(SLICE_DIR)) LOG_DIR=$(abspath $(SLICE_DIR))/logs \
+  REPORTS_DIR=$(abspath $(SLICE_DIR))/reports OBJECTS_DIR=$(abspath $(SLICE_DIR))/objects
+
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/plr_top/config.mk \
+  PLR_SDC=$(abspath $(TOP_SDC)) \
+  RESULTS_DIR=$(abspath $(TOP_DIR)) LOG_DIR=$(abspath $(TOP_DIR))/logs \
+  REPORTS_DIR=$(abspath $(TOP_DIR))/reports OBJECTS_DIR=$(abspath $(TOP_DIR))/objects
+
+SLICE_VIEWS = $(SLICE_DIR)/views
+TOP_PLACE_ORFS = $(TOP_ORFS) PLR_SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+
+# Settings that synthesis reads, as ORFS resolves them
+SYNTH_SETTINGS = SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
+  SYNTH_BLACKBOXES SYNTH_ARGS ABC_AREA ADDER_MAP_FILE DFF_LIB_FILE LIB_FILES DONT_USE_CELLS \
+  ABC_CLOCK_PERIOD_IN_PS ABC_DRIVER_CELL ABC_LOAD_IN_FF TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+
+SLICE_FLOORPLAN_FILES = flow/common.mk flow/plr_slice/config.mk $(wildcard flow/plr_slice/*.tcl) \
+  flow/scan_swap.tcl flow/macro_util.tcl flow/pin_util.tcl
+TOP_FLOORPLAN_FILES = flow/common.mk flow/plr_top/config.mk $(wildcard flow/plr_top/*.tcl) \
+  flow/scan_swap.tcl flow/macro_util.tcl flow/pin_util.tcl
+PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
+
+.PHONY: pictures model all synth-slice floorplan-slice place-slice abstract-slice \
+  synth-top floorplan-top place-top check-floorplan early-slice early-top ci \
+  cts-slice route-slice final-slice cts-top route-top final-top clean
+
+all: place-top
+
+# Slice
+
+# Canonical RTLIL, written afresh each time, is what synthesis is keyed on,
+# so an edit to a file that the slice does not use redoes nothing.
+synth-slice:
+	$(SLICE_ORFS) do-yosys-canonicalize
+	$(SLICE_ORFS) $(addprefix print-,$(SYNTH_SETTINGS)) > $(SLICE_DIR)/synth.settings
+	$(RUN_STAGE) $(SLICE_DIR)/1_synth.odb \
+	  "rm -f $(SLICE_DIR)/clock_period.txt && $(SLICE_ORFS) do-yosys do-1_synth && \
+	   cp $(SLICE_DIR)/1_2_yosys.v $(SLICE_DIR)/1_synth.v" \
+	  $(SLICE_DIR)/1_1_yosys_canonicalize.rtlil $(SLICE_DIR)/synth.settings $(SLICE_SDC)
+	@scripts/cell_count $(SLICE_DIR)
+
+floorplan-slice: synth-slice
+	$(RUN_STAGE) $(SLICE_DIR)/2_floorplan.odb "$(SLICE_ORFS) do-floorplan" \
+	  $(SLICE_DIR)/1_synth.odb.key $(SLICE_FLOORPLAN_FILES)
+
+place-slice: floorplan-slice
+	$(RUN_STAGE) $(SLICE_DIR)/3_place.odb "$(SLICE_ORFS) do-place" \
+	  $(SLICE_DIR)/2_floorplan.odb.key $(PLACE_FILES)
+
+# Views of the placed slice for the top, one corner a session, since a
+# session with several corners writes the slow clock-to-output into all
+abstract-slice: place-slice
+	$(RUN_STAGE) $(SLICE_VIEWS)/plr_slice.lef \
+	  "mkdir -p $(SLICE_VIEWS) && \
+	   for corner in ss tt ff; do \
+	     PLR_NO_CLOCK_DRIVER=1 $(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=\$$corner do-generate_abstract && \
+	     cp $(SLICE_DIR)/plr_slice_\$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
+	   done && cp $(SLICE_DIR)/plr_slice.lef $(SLICE_VIEWS)/" \
+	  $(SLICE_DIR)/3_place.odb.key
+
+# Top
+
+synth-top:
+	$(TOP_ORFS) do-yosys-canonicalize
+	$(TOP_ORFS) $(addprefix print-,$(SYNTH_SETTINGS)) > $(TOP_DIR)/synth.settings
+	$(RUN_STAGE) $(TOP_DIR)/1_synth.v \
+	  "rm -f $(TOP_DIR)/clock_period.txt && $(TOP_ORFS) do-yosys && \
+	   cp $(TOP_DIR)/1_2_yosys.v $(TOP_DIR)/1_synth.v" \
+	  $(TOP_DIR)/1_1_yosys_canonicalize.rtlil $(TOP_DIR)/synth.settings $(TOP_SDC)
+	@scripts/cell_count $(TOP_DIR)
+
+floorplan-top: synth-top abstract-slice
+	$(RUN_STAGE) $(TOP_DIR)/1_synth.odb "$(TOP_PLACE_ORFS) do-1_synth" \
+	  $(TOP_DIR)/1_synth.v.key $(SLICE_VIEWS)/plr_slice.lef.key
+	$(RUN_STAGE) $(TOP_DIR)/2_floorplan.odb "$(TOP_PLACE_ORFS) do-floorplan" \
+	  $(TOP_DIR)/1_synth.odb.key $(TOP_FLOORPLAN_FILES)
+
+place-top: floorplan-top
+	$(RUN_STAGE) $(TOP_DIR)/3_place.odb "$(TOP_PLACE_ORFS) do-place" \
+	  $(TOP_DIR)/2_floorplan.odb.key $(PLACE_FILES)
+
+# Floorplan and scan targets of the placed slice
+check-floorplan: place-slice
+	CHECK_ODB=$(SLICE_DIR)/3_place.odb CHECK_LIMITS=signoff/plr_slice.limits.toml \
+	CHECK_CONFIG="flow/common.mk flow/plr_slice/config.mk" \
+	openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+
+# Constraints and taps of each level before routing
+early-slice: place-slice
+	signoff run signoff/plr_slice.toml --early $(SLICE_DIR)/3_place.odb
+
+early-top: synth-top
+	signoff run signoff/plr_top.toml --early $(TOP_DIR)/1_synth.v
+
+# Layout pictures of the placed levels for the README, generated by these two scripts
+pictures:
+	mkdir -p $(BUILD)/picture doc/images
+	for level in plr_slice plr_top; do \
+	  PICTURE_ODB=$(BUILD)/$$level/3_place.odb PICTURE_BOXES=$(BUILD)/picture/$$level.boxes \
+	    openroad -no_init -exit scripts/write_boxes.tcl > $(BUILD)/picture/$$level.log 2>&1 || exit 1; \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/$$level.boxes doc/images/$$level.placed.png 900 || exit 1; \
+	done
+
+# Murphi models of the vertex cache, outside CI
+model:
+	$(MAKE) -C model/murphi model
+
+# What CI runs on every landing
+ci:
+	scripts/ci.sh
+
+# Later stages are not written yet
+cts-slice route-slice final-slice cts-top route-top final-top:
+	@echo "$@: not implemented yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(SLICE_DIR) $(TOP_DIR)

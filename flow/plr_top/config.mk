@@ -1,0 +1,55 @@
+# ORFS configuration of the top level
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = plr_top
+export DESIGN_NICKNAME = plr_top
+PLR_RTL ?= $(wildcard $(PLR_ROOT)/rtl/*.sv)
+PLR_SDC ?= $(PLR_FLOW)/sdc/plr_top.func.sdc
+export VERILOG_FILES = $(PLR_RTL)
+export SDC_FILE = $(PLR_SDC)
+export PLR_SDC
+
+# The slices are hardened on their own and enter as abstracts
+export SYNTH_BLACKBOXES = plr_slice
+
+# The hierarchy is kept, down to the smallest module, because the top's
+# constraints name the divider's clock-gate pin by its hierarchical path
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+export ADDITIONAL_LEFS = $(PLR_MACRO_LEF)/fakeram_256x64.lef \
+                         $(PLR_MACRO_LEF)/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLR_MACRO_LIB)/fakeram_256x64.lib \
+                         $(PLR_MACRO_LIB)/fakeram7_64x28.lib
+
+# The slice's register files are unused here, but slang elaborates every
+# module of the RTL, the slice's own wrappers too, and needs them as cells
+export ADDITIONAL_LIBS += $(PLR_MACRO_LIB)/fakeregfile_128x64.lib \
+                          $(PLR_MACRO_LIB)/fakeregfile_64x64.lib
+
+# Slice views, from the slice's own build
+ifneq ($(PLR_SLICE_VIEWS),)
+export ADDITIONAL_LEFS += $(PLR_SLICE_VIEWS)/plr_slice.lef
+export SS_LIB_FILES += $(PLR_SLICE_VIEWS)/plr_slice_ss.lib
+export FF_LIB_FILES += $(PLR_SLICE_VIEWS)/plr_slice_ff.lib
+export TT_LIB_FILES += $(PLR_SLICE_VIEWS)/plr_slice_tt.lib
+endif
+
+# Floorplan
+export PLR_SPINE_HEIGHT = 80
+export PLR_CHANNEL = 10
+export PLR_SIDE_MARGIN = 10
+export PLR_NORTH_MARGIN = 8
+export PRE_FLOORPLAN_TCL = $(PLR_FLOW)/plr_top/outline.tcl
+export POST_FLOORPLAN_TCL = $(PLR_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PLR_FLOW)/plr_top/macros.tcl
+export PDN_TCL = $(PLR_FLOW)/plr_top/pdn.tcl
+export POST_PDN_TCL = $(PLR_FLOW)/plr_top/pins.tcl
+
+# Parasitics with resistance on the supply layers
+export LAYER_PARASITICS_FILE = $(PLR_FLOW)/plr_top/set_rc.tcl
+
+# Routing: signals up to M7, which alone crosses the slices; M8 and M9 carry
+# only the supply
+export MAX_ROUTING_LAYER = M7
