@@ -65,11 +65,13 @@ module plr_index_req (
 
   logic        allocate;
   logic        release_head;
-  logic        request_free;
+  (* keep *) logic request_free;
   logic        pick_valid;
   logic [3:0]  pick_slot;
-  logic        pick_free;
-  logic        pick_load;
+  (* keep *) logic pick_free;
+  (* keep *) logic pick_load;
+  logic        pending_any;
+  logic        pick_load_early;
   logic [15:0] from_start;
   logic [15:0] pick_start;
   logic [15:0] pick_from_start;
@@ -116,9 +118,13 @@ module plr_index_req (
   end
 
   // Pick and request registers
+  // ireq_ready is the bank's grant and arrives late in the cycle, so it enters each enable
+  // in one gate, and the kept nets stop synthesis from folding it deep into the pick logic
+  assign pending_any = slot_pending != 16'd0;
+  assign pick_load_early = pending_any & (~pick_valid | ~ireq_valid);
   assign request_free = ~ireq_valid | ireq_ready;
   assign pick_free = ~pick_valid | request_free;
-  assign pick_load = pick_free & (slot_pending != 16'd0);
+  assign pick_load = pick_load_early | (pending_any & ireq_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,7 +140,7 @@ module plr_index_req (
       ireq_valid <= 1'b0;
     end else begin
       if (pick_free) begin
-        pick_valid <= slot_pending != 16'd0;
+        pick_valid <= pending_any;
       end
       if (request_free) begin
         ireq_valid <= pick_valid;

@@ -83,6 +83,13 @@ modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 
+# In shift mode every port keeps its functional delay, so the bar is the smallest of them
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 # Macros with our own behavioural models
 [[macro]]
 name = "fakeram_256x64"

@@ -22,6 +22,35 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# Ports that the specification gives no budget, with the budget of their neighbours
+[[timing.port]]
+name = "clk_axi_en"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "rast*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.940]
+
+# In shift mode every port keeps its functional delay, so the bar is the smallest of them
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
 # The slice, hardened and placed four times
 [[macro]]
 name = "plr_slice"
