@@ -71,6 +71,9 @@ module plr_index_req (
   (* keep *) logic pick_free;
   (* keep *) logic pick_load;
   logic        pending_any;
+  logic [15:0] pending_again;
+  logic [15:0] pending_unpicked;
+  logic [15:0] picked;
   logic        pick_load_early;
   logic [15:0] from_start;
   logic [15:0] pick_start;
@@ -175,7 +178,16 @@ module plr_index_req (
     end
   end
 
-  // Slot state
+  // Slot state. The pick clears a slot's pending flag through one gate after the late grant.
+  assign pending_unpicked = slot_pending | pending_again;
+  assign picked = pick & {16{pick_load}};
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      pending_again[i] = slot_timer[i] == 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_pending <= 16'd0;
@@ -198,11 +210,7 @@ module plr_index_req (
           end else if (answer_fills && answer_tag == 4'(i)) begin
             slot_done[i] <= 1'b1;
           end
-          if (pick_load && pick[i]) begin
-            slot_pending[i] <= 1'b0;
-          end else if (slot_timer[i] == 3'd1) begin
-            slot_pending[i] <= 1'b1;
-          end
+          slot_pending[i] <= picked[i] ? 1'b0 : pending_unpicked[i];
         end
         if (answer_valid && answer_retry && answer_tag == 4'(i)) begin
           slot_timer[i] <= RETRY_WAIT;
