@@ -85,14 +85,18 @@ place-slice: floorplan-slice
 	  $(SLICE_DIR)/2_floorplan.odb.key $(PLACE_FILES)
 
 # Views of the placed slice for the top, one corner a session, since a
-# session with several corners writes the slow clock-to-output into all
+# session with several corners writes the slow clock-to-output into all.
+# They are written from a copy of the stage's SDC without the clock port's
+# driving cell, which write_timing_model would count into every arc.
 abstract-slice: place-slice
 	$(RUN_STAGE) $(SLICE_VIEWS)/plr_slice.lef \
-	  "mkdir -p $(SLICE_VIEWS) && \
+	  "rm -rf $(SLICE_VIEWS)/work && mkdir -p $(SLICE_VIEWS)/work && \
+	   cp $(SLICE_DIR)/3_place.odb $(SLICE_VIEWS)/work/ && \
+	   grep -v '^set_driving_cell .*get_ports {clk}' $(SLICE_DIR)/3_place.sdc > $(SLICE_VIEWS)/work/3_place.sdc && \
 	   for corner in ss tt ff; do \
-	     PLR_NO_CLOCK_DRIVER=1 $(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=\$$corner do-generate_abstract && \
-	     cp $(SLICE_DIR)/plr_slice_\$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
-	   done && cp $(SLICE_DIR)/plr_slice.lef $(SLICE_VIEWS)/" \
+	     $(SLICE_ORFS) RESULTS_DIR=$(abspath $(SLICE_VIEWS))/work ABSTRACT_SOURCE=3_place CORNERS=\$$corner do-generate_abstract && \
+	     cp $(SLICE_VIEWS)/work/plr_slice_\$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
+	   done && cp $(SLICE_VIEWS)/work/plr_slice.lef $(SLICE_VIEWS)/" \
 	  $(SLICE_DIR)/3_place.odb.key
 
 # Top

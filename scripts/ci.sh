@@ -28,14 +28,14 @@ run_signoff() {
 }
 
 for level in ${CI_LEVELS:-plr_slice plr_top}; do
-    step "function_$level" run_signoff run "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "build/ci/signoff_$level"
+    step "function_$level" run_signoff run -j "${CI_JOBS:-8}" "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "build/ci/signoff_$level"
 done
 
 step place_slice make place-slice
 step floorplan_check make check-floorplan
-step early_plr_slice run_signoff run signoff/plr_slice.toml --early build/plr_slice/3_place.odb --out build/ci/early_plr_slice
+step early_plr_slice run_signoff run -j "${CI_JOBS:-8}" signoff/plr_slice.toml --early build/plr_slice/3_place.odb --out build/ci/early_plr_slice
 step synth_top make synth-top
-step early_plr_top run_signoff run signoff/plr_top.toml --early build/plr_top/1_synth.v --out build/ci/early_plr_top
+step early_plr_top run_signoff run -j "${CI_JOBS:-8}" signoff/plr_top.toml --early build/plr_top/1_synth.v --out build/ci/early_plr_top
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"

@@ -53,3 +53,8 @@ export LAYER_PARASITICS_FILE = $(PLR_FLOW)/plr_top/set_rc.tcl
 # Routing: signals up to M7, which alone crosses the slices; M8 and M9 carry
 # only the supply
 export MAX_ROUTING_LAYER = M7
+
+# Placement: the placer's congestion estimate (about 1.3 at its worst 0.5%)
+# kept its routability loop from converging, so the top is placed for
+# density and timing alone, and global routing judges the congestion
+export GPL_ROUTABILITY_DRIVEN = 0

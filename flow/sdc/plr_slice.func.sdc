@@ -22,12 +22,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfil
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-
-# The clock port gets its driver too, except when the slice's timing views are written:
-# write_timing_model would count the driver's delay into every arc of the view.
-if {![info exists ::env(PLR_NO_CLOCK_DRIVER)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 4 [all_outputs]
 
 # Spine side: dispatch, fabric requests and fills, index returns, status and reset

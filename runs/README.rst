@@ -1,0 +1,99 @@
+Runs
+====
+
+One line a run that decided something. Timing is setup at SS from the flow's
+own report of the stage reached, with ideal clocks before the tree. Hold,
+routing overflow and DRC are given once the stage that measures them has run.
+Records of the runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - hierarchical synthesis
+     - slice
+     - working tree before ef9b5c6
+     - global placement
+     - -29.6
+     - -320
+     - not run
+     - not run
+     - not run
+     - 32,283 cells
+     - slice_placement.rst
+   * - flat synthesis
+     - slice
+     - the same tree
+     - global placement
+     - -15.7
+     - -168
+     - not run
+     - not run
+     - not run
+     - 31,314 cells
+     - slice_placement.rst
+   * - index requests picked in turn
+     - slice
+     - 241c3fd
+     - global placement
+     - -60.2
+     - -1,393
+     - not run
+     - not run
+     - not run
+     - 31,440 cells
+     - slice_placement.rst
+   * - grant in one gate
+     - slice
+     - d65b4ee
+     - global placement
+     - -52.9
+     - -1,184
+     - not run
+     - not run
+     - not run
+     - 31,508 cells
+     - slice_placement.rst
+   * - pending flag through one select
+     - slice
+     - 932b3c7
+     - global placement
+     - -44.8
+     - -1,030
+     - not run
+     - not run
+     - not run
+     - 31,508 cells, 12,054 um2 with macros, 48.9%
+     - slice_placement.rst
+   * - first testbench run
+     - top
+     - 3f808c3
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6 of 12 runs passed, then 12 of 12
+     - bench_first_rtl.rst
+   * - latency bench, 24 seeds
+     - top
+     - ef9b5c6, then 241c3fd
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22 of 24 seeds, then 24 of 24
+     - index_fill_livelock.rst
