@@ -75,6 +75,28 @@ Records of the runs are beside this file.
      - not run
      - 31,508 cells, 12,054 um2 with macros, 48.9%
      - slice_placement.rst
+   * - routability-driven placement
+     - top
+     - d65b4ee
+     - global placement, stopped
+     - 
+     - 
+     - not run
+     - estimated congestion 1.39 (top 0.5%)
+     - not run
+     - 22,624 cells
+     - top_placement.rst
+   * - placement for density and timing
+     - top
+     - d3d4201
+     - global placement
+     - +31.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,624 cells, 110,691 um2 with macros
+     - top_placement.rst
    * - first testbench run
      - top
      - 3f808c3
