@@ -129,6 +129,9 @@ package plr_model_pkg;
     return {index[1:0], index[7:2]};
   endfunction
 
+  // Ways of a vertex cache set, from the two way bits of a slot
+  localparam int VC_WAYS = 4;
+
   // Empty string when the raster beat matches, else what differs
   function automatic string compare_beat(logic [419:0] got, beat_t want);
     string text;
@@ -205,6 +208,9 @@ package plr_model_pkg;
     int          vc_miss_min;
     int          ic_miss_min;
 
+    // Vertex reads a slice may make, by beat address. A count of -1 leaves the beat unbounded.
+    int          vertex_reads [4][logic [34:0]];
+
     function new(plr_memory image);
       memory = image;
     endfunction
@@ -212,6 +218,8 @@ package plr_model_pkg;
     function void predict(draw_t config_in);
       bit seen_vertex [4][logic [15:0]];
       bit seen_line [logic [33:0]];
+      int triangles_using [4][logic [15:0]];
+      bit set_members [4][logic [7:0]][logic [15:0]];
       draw = config_in;
       tri_count = 0;
       beat_count = 0;
@@ -258,6 +266,11 @@ package plr_model_pkg;
             index = index_entry[16*j +: 16];
             seen_vertex[pipe][index] = 1'b1;
             beat.records[128*j +: 128] = memory.read128(draw.vtx_base + {20'd0, index, 4'd0});
+            if (j == 0 || (j == 1 && index != index_entry[15:0])
+                || (j == 2 && index != index_entry[15:0] && index != index_entry[31:16])) begin
+              triangles_using[pipe][index] = triangles_using[pipe].exists(index) ? triangles_using[pipe][index] + 1 : 1;
+              set_members[pipe][slot_place(index)][index] = 1'b1;
+            end
           end
           beat.last = (p == ids.size() - 1) && (final_count > 0);
           beat.empty = 1'b0;
@@ -286,6 +299,42 @@ package plr_model_pkg;
         beat_count += expected[k].size();
       end
       ic_miss_min = seen_line.num();
+
+      // An index is read once when one triangle uses it, since its corners share one lookup, or when its set sees no
+      // more distinct indices in the draw than it has ways, since nothing in that set is then ever replaced
+      for (int k = 0; k < 4; k++) begin
+        vertex_reads[k].delete();
+        foreach (triangles_using[k][index]) begin
+          logic [34:0] beat;
+          bit once;
+          beat = draw.vtx_base[39:5] + {20'd0, index[15:1]};
+          once = triangles_using[k][index] == 1 || set_members[k][slot_place(index)].num() <= VC_WAYS;
+          if (!vertex_reads[k].exists(beat)) begin
+            vertex_reads[k][beat] = 0;
+          end
+          if (!once) begin
+            vertex_reads[k][beat] = -1;
+          end else if (vertex_reads[k][beat] >= 0) begin
+            vertex_reads[k][beat]++;
+          end
+        end
+      end
+    endfunction
+
+    // Empty string when the vertex reads of each slice match the bounds of the draw
+    function string check_vertex_reads(int reads [4][logic [34:0]]);
+      string text;
+      text = "";
+      for (int k = 0; k < 4; k++) begin
+        foreach (vertex_reads[k][beat]) begin
+          int count;
+          count = reads[k].exists(beat) ? reads[k][beat] : 0;
+          if (vertex_reads[k][beat] >= 0 && count != vertex_reads[k][beat]) begin
+            text = {text, $sformatf(" slice %0d read vertex beat %h %0d times, not %0d;", k, beat, count, vertex_reads[k][beat])};
+          end
+        end
+      end
+      return text;
     endfunction
 
     // Empty string when a fabric request keeps to the tag map and reads where its requester may read
@@ -303,10 +352,13 @@ package plr_model_pkg;
         end
         REQ_VERTEX: begin
           offset = addr - draw.vtx_base[39:5];
-          if (offset < 35'd32768) begin
-            return "";
+          if (offset >= 35'd32768) begin
+            return "vertex read outside the vertex-record buffer";
           end
-          return "vertex read outside the vertex-record buffer";
+          if (!vertex_reads[tag[6:5]].exists(addr)) begin
+            return $sformatf("vertex read of slice %0d for a beat that holds none of its indices", tag[6:5]);
+          end
+          return "";
         end
         REQ_INDEX: begin
           offset = addr - draw.index_base[39:5];

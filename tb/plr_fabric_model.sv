@@ -25,6 +25,12 @@ module plr_fabric_model
     longint      due;
   } read_t;
 
+  typedef struct {
+    int          slice;
+    logic [34:0] addr;
+    longint      taken;
+  } vertex_read_t;
+
   plr_model    model;
   plr_random   random;
   read_t       pending [$];
@@ -43,14 +49,23 @@ module plr_fabric_model
   int error_percent = 0;
   int burst_percent = 0;
 
+  // Least latency of single beats, for directed cases
+  int hold [logic [34:0]];
+
   // Counts since the last clear
   int     errors = 0;
   int     requests = 0;
   int     returns = 0;
   int     miss_requests = 0;
+  int     vertex_requests = 0;
+  int     index_requests = 0;
   longint first_request = -1;
   longint last_return = -1;
   longint last_miss = -1;
+  int     vertex_reads [4][logic [34:0]];
+  vertex_read_t vertex_log [$];
+  int     vertex_open [4] = '{0, 0, 0, 0};
+  int     vertex_open_most [4] = '{0, 0, 0, 0};
 
   initial begin
     fab_req_ready = 1'b0;
@@ -70,9 +85,26 @@ module plr_fabric_model
     requests = 0;
     returns = 0;
     miss_requests = 0;
+    vertex_requests = 0;
+    index_requests = 0;
     first_request = -1;
     last_return = -1;
     last_miss = -1;
+    for (int k = 0; k < 4; k++) begin
+      vertex_reads[k].delete();
+      vertex_open_most[k] = vertex_open[k];
+    end
+    vertex_log.delete();
+  endfunction
+
+  // Cycle of the first vertex read of a beat by a slice since the last clear, -1 for none
+  function longint first_vertex_read(int slice, logic [34:0] addr);
+    foreach (vertex_log[i]) begin
+      if (vertex_log[i].slice == slice && vertex_log[i].addr == addr) begin
+        return vertex_log[i].taken;
+      end
+    end
+    return -1;
   endfunction
 
   function int outstanding();
@@ -99,6 +131,7 @@ module plr_fabric_model
       request_waiting = 1'b0;
       pending.delete();
       open_tag.delete();
+      vertex_open = '{0, 0, 0, 0};
     end else if (model != null) begin
       valid_before = fab_req_valid;
       fab_req_ready = random.chance(ready_percent);
@@ -154,6 +187,9 @@ module plr_fabric_model
         read.tag = fab_req_tag;
         read.addr = fab_req_addr;
         read.due = cycle + latency();
+        if (hold.exists(fab_req_addr) && read.due < cycle + 64'(hold[fab_req_addr])) begin
+          read.due = cycle + 64'(hold[fab_req_addr]);
+        end
         pending.push_back(read);
         requests++;
         if (first_request < 0) begin
@@ -163,9 +199,30 @@ module plr_fabric_model
           miss_requests++;
           last_miss = cycle;
         end
+        if (requester(fab_req_tag) == REQ_INDEX) begin
+          index_requests++;
+        end
+        if (requester(fab_req_tag) == REQ_VERTEX) begin
+          vertex_read_t logged;
+          int slice;
+          vertex_requests++;
+          slice = int'(fab_req_tag[6:5]);
+          vertex_open[slice]++;
+          if (vertex_open[slice] > vertex_open_most[slice]) begin
+            vertex_open_most[slice] = vertex_open[slice];
+          end
+          vertex_reads[slice][fab_req_addr] = vertex_reads[slice].exists(fab_req_addr) ? vertex_reads[slice][fab_req_addr] + 1 : 1;
+          logged.slice = slice;
+          logged.addr = fab_req_addr;
+          logged.taken = cycle;
+          vertex_log.push_back(logged);
+        end
       end
       if (holding && fab_rsp_ready) begin
         holding = 1'b0;
+        if (requester(fab_rsp_tag) == REQ_VERTEX) begin
+          vertex_open[fab_rsp_tag[6:5]]--;
+        end
         open_tag.delete(fab_rsp_tag);
         returns++;
         last_return = cycle;

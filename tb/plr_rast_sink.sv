@@ -33,6 +33,7 @@ module plr_rast_sink
   longint last_beat = -1;
   int     current_tile = -1;
   bit     tile_open = 1'b0;
+  longint taken [$];
 
   initial begin
     rast_ready = 1'b0;
@@ -52,6 +53,7 @@ module plr_rast_sink
     tiles = 0;
     tile_open = 1'b0;
     current_tile = -1;
+    taken.delete();
   endfunction
 
   // Beats that a draw will no longer send, after an abort or a START that was not taken
@@ -119,6 +121,7 @@ module plr_rast_sink
         end
         beats++;
         last_beat = cycle;
+        taken.push_back(cycle);
       end
     end
   end

@@ -361,6 +361,75 @@ package plr_scene_pkg;
       end
     endfunction
 
+    // A tile of the given triangles in list order. Slice k's IDs stay in index bank k, eight to a line from line
+    // first_line on, so that the slices of one draw do not meet on an index bank.
+    function void put_triangles(draw_t draw, int tile, logic [47:0] triangles[$], int first_line);
+      logic [63:0] words [$];
+      words.delete();
+      for (int p = 0; p < triangles.size(); p += 8) begin
+        logic [15:0] first;
+        int count;
+        first = 16'(32 * (first_line + p / 8) + 8 * (tile % 4));
+        count = (triangles.size() - p < 8) ? triangles.size() - p : 8;
+        words.push_back(range_word(first, count));
+        for (int j = 0; j < count; j++) begin
+          put_entry(draw, first + 16'(j), triangles[p+j][15:0], triangles[p+j][31:16], triangles[p+j][47:32]);
+        end
+      end
+      put_tile(draw, tile, put_list(words), words.size());
+    endfunction
+
+    // A tile of no words, or of words that emit nothing
+    function void put_empty(draw_t draw, int tile);
+      logic [63:0] words [$];
+      words.delete();
+      if (random.chance(50)) begin
+        put_tile(draw, tile, 35'(random.next()), 0);
+      end else begin
+        for (int w = random.between(1, 3); w > 0; w--) begin
+          words.push_back(nothing_word());
+        end
+        put_tile(draw, tile, put_list(words), words.size());
+      end
+    endfunction
+
+    // Index bank hold: slice 0 reads the sixteen lines of sets 0 to 15 of index bank b over and over, while slice 1
+    // misses on new lines from set 16 on in the same bank between runs of hits in the next bank. Slices 2 and 3 get
+    // empty tiles.
+    function void bank_hold(draw_t draw, int bank, int passes, int misses);
+      logic [63:0] words [$];
+      words.delete();
+      for (int pass = 0; pass < passes; pass++) begin
+        for (int m = 0; m < 16; m++) begin
+          words.push_back(range_word(16'(32 * m + 8 * bank), 8));
+        end
+      end
+      for (int p = 0; p < 128; p++) begin
+        workload_entry(draw, 0, 16'(32 * (p / 8) + 8 * bank + p % 8));
+      end
+      put_tile(draw, 0, put_list(words), words.size());
+
+      words.delete();
+      for (int q = 0; q < misses; q++) begin
+        words.push_back(range_word(16'(32 * (16 + q) + 8 * bank), 8));
+        for (int r = 0; r < 5; r++) begin
+          words.push_back(range_word(16'(32 * (40 + r) + 8 * ((bank + 1) % 4)), 8));
+        end
+      end
+      for (int q = 0; q < misses; q++) begin
+        for (int j = 0; j < 8; j++) begin
+          workload_entry(draw, 1, 16'(32 * (16 + q) + 8 * bank + j));
+        end
+      end
+      for (int p = 0; p < 40; p++) begin
+        workload_entry(draw, 1, 16'(32 * (40 + p / 8) + 8 * ((bank + 1) % 4) + p % 8));
+      end
+      put_tile(draw, 1, put_list(words), words.size());
+
+      put_empty(draw, 2);
+      put_empty(draw, 3);
+    endfunction
+
     // New entries for every ID of the last build, at a new index base
     function draw_t reindex(draw_t draw);
       draw_t moved;

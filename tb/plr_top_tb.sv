@@ -532,6 +532,15 @@ module plr_top_tb;
     endcase
   endfunction
 
+  function automatic longint sink_taken(int pipe, int beat);
+    case (pipe)
+      0: return (beat < u_sink0.taken.size()) ? u_sink0.taken[beat] : -1;
+      1: return (beat < u_sink1.taken.size()) ? u_sink1.taken[beat] : -1;
+      2: return (beat < u_sink2.taken.size()) ? u_sink2.taken[beat] : -1;
+      default: return (beat < u_sink3.taken.size()) ? u_sink3.taken[beat] : -1;
+    endcase
+  endfunction
+
   function automatic void discard_beats();
     void'(u_sink0.discard());
     void'(u_sink1.discard());
@@ -614,6 +623,7 @@ module plr_top_tb;
 
   // Counters and STATUS after DONE
   task automatic check_draw(input string what);
+    string problem;
     logic [31:0] data;
     bit aborted;
     longint busy_low;
@@ -623,6 +633,10 @@ module plr_top_tb;
     if (data[3:0] !== {start_err_due, u_fabric.errors > 0, 2'b11}) begin
       plr_log::error($sformatf("%s: STATUS %h, expected %h", what, data, {start_err_due, u_fabric.errors > 0, 2'b11}));
     end
+
+    // Every allocation sends one vertex read and every line fill reads two beats, and both counts are complete at DONE
+    expect_reg(REG_VC_MISS_COUNT, 32'(u_fabric.vertex_requests), {what, ", against the vertex reads"});
+    expect_reg(REG_IC_MISS_COUNT, 32'(u_fabric.index_requests / 2), {what, ", against the index line reads"});
     expect_reg(REG_TRI_COUNT, 32'(model.tri_count), what);
     expect_reg(REG_TILES_DONE, 32'(model.draw.tile_count), what);
     expect_reg(REG_FAB_ERR_COUNT, 32'(u_fabric.errors), what);
@@ -633,6 +647,10 @@ module plr_top_tb;
     reg_read(REG_IC_MISS_COUNT, data, aborted);
     if (int'(data) < model.ic_miss_min) begin
       plr_log::error($sformatf("%s: IC_MISS_COUNT %0d below %0d distinct lines", what, data, model.ic_miss_min));
+    end
+    problem = model.check_vertex_reads(u_fabric.vertex_reads);
+    if (problem != "") begin
+      plr_log::error($sformatf("%s: vertex reads:%s", what, problem));
     end
     last_event = last_beat();
     if (u_fabric.last_return > last_event) begin
@@ -744,6 +762,330 @@ module plr_top_tb;
     wait_idle_after_rst_n("power-on");
   endtask
 
+  // Directed cases from the vertex cache models. Each runs in a draw of its own, in which slice k plays the case in
+  // vertex bank k. The indices A to E of the models are tags 0 to 4 of set 1.
+
+  typedef enum int {
+    CASE_STALE_STALL,
+    CASE_OTHER_BANK_HOLD,
+    CASE_STRIP,
+    CASE_NEW_ALLOCATION,
+    CASE_FULL_SET,
+    CASE_REPEATED_CORNERS,
+    CASE_SET_FITS,
+    CASE_RECENT_KEPT,
+    CASE_DEEP_MISSES,
+    CASE_FULL_WAIT,
+    CASE_HELD_CORNER
+  } case_e;
+
+  // Fill latency of the slow fills, and the longest wait of a lookup once its set has a way free
+  localparam int SLOW_FILL = 30;
+  localparam int FREE_WAY_WAIT = 32;
+
+  // Vertex reads a slice may have outstanding
+  localparam int VERTEX_READS = 16;
+
+  function automatic logic [15:0] vertex(int tag, int set, int bank);
+    return {8'(tag), 6'(set), 2'(bank % 4)};
+  endfunction
+
+  function automatic logic [47:0] triangle(logic [15:0] index0, logic [15:0] index1, logic [15:0] index2);
+    return {index2, index1, index0};
+  endfunction
+
+  // Filler n lies in sets 32 to 63 of the three other banks, away from every case index
+  function automatic logic [47:0] filler(int n, int bank);
+    return triangle(vertex(8'h80 + n / 32, 32 + n % 32, bank + 1), vertex(8'h80 + n / 32, 32 + n % 32, bank + 2),
+                    vertex(8'h80 + n / 32, 32 + n % 32, bank + 3));
+  endfunction
+
+  function automatic void add_fillers(ref logic [47:0] triangles[$], input int first, input int count, input int bank);
+    for (int n = first; n < first + count; n++) begin
+      triangles.push_back(filler(n, bank));
+    end
+  endfunction
+
+  // Triangles of a case in one bank, and the least fill latency of some of its indices
+  function automatic void case_triangles(case_e number, int bank, ref logic [47:0] triangles[$], ref int slow[logic [15:0]]);
+    logic [15:0] a;
+    logic [15:0] b;
+    logic [15:0] c;
+    logic [15:0] d;
+    logic [15:0] e;
+    a = vertex(0, 1, bank);
+    b = vertex(1, 1, bank);
+    c = vertex(2, 1, bank);
+    d = vertex(3, 1, bank);
+    e = vertex(4, 1, bank);
+    triangles.delete();
+    slow.delete();
+    case (number)
+      CASE_STALE_STALL: begin
+        // (D,D,D) leaves before (A,B,C) and (E,D,A) arrive back to back, and D waits for a way
+        triangles.push_back(triangle(d, d, d));
+        add_fillers(triangles, 0, 16, bank);
+        triangles.push_back(triangle(a, b, c));
+        triangles.push_back(triangle(e, d, a));
+        slow[a] = SLOW_FILL;
+        slow[b] = SLOW_FILL;
+        slow[c] = SLOW_FILL;
+      end
+      CASE_OTHER_BANK_HOLD: begin
+        // The first two triangles hold every way of set 1 of the next bank, so that the second A is held there
+        triangles.push_back(triangle(vertex(0, 1, bank + 1), vertex(1, 1, bank + 1), vertex(2, 1, bank + 1)));
+        triangles.push_back(triangle(a, b, vertex(3, 1, bank + 1)));
+        triangles.push_back(triangle(a, vertex(4, 1, bank + 1), b));
+        for (int t = 0; t < 5; t++) begin
+          slow[vertex(t, 1, bank + 1)] = SLOW_FILL;
+        end
+        slow[a] = SLOW_FILL;
+        slow[b] = SLOW_FILL;
+      end
+      CASE_STRIP: begin
+        // Strip over four banks, then its one-bank form
+        triangles.push_back(triangle(16'(4 + bank), 16'(5 + bank), 16'(6 + bank)));
+        triangles.push_back(triangle(16'(6 + bank), 16'(5 + bank), 16'(7 + bank)));
+        triangles.push_back(triangle(16'(6 + bank), 16'(7 + bank), 16'(8 + bank)));
+        add_fillers(triangles, 0, 4, bank);
+        triangles.push_back(triangle(vertex(8'h10, 1, bank), vertex(8'h11, 1, bank), vertex(8'h11, 1, bank)));
+        triangles.push_back(triangle(vertex(8'h10, 1, bank), vertex(8'h11, 1, bank), vertex(8'h10, 1, bank)));
+      end
+      CASE_NEW_ALLOCATION: begin
+        triangles.push_back(triangle(a, b, c));
+        triangles.push_back(triangle(d, e, a));
+        slow[a] = SLOW_FILL;
+        slow[b] = SLOW_FILL;
+        slow[c] = SLOW_FILL;
+      end
+      CASE_FULL_SET: begin
+        // Set 1 of the next bank holds four resident, unreferenced indices before two and then three misses
+        for (int t = 0; t < 4; t++) begin
+          triangles.push_back(triangle(vertex(8'h20 + t, 1, bank + 1), vertex(8'h20 + t, 1, bank + 1), vertex(8'h20 + t, 1, bank + 1)));
+        end
+        add_fillers(triangles, 0, 16, bank);
+        triangles.push_back(triangle(vertex(1, 1, bank + 1), vertex(1, 1, bank + 2), vertex(2, 1, bank + 1)));
+        add_fillers(triangles, 16, 16, bank);
+        triangles.push_back(triangle(vertex(8'h30, 1, bank + 1), vertex(8'h31, 1, bank + 1), vertex(8'h32, 1, bank + 1)));
+      end
+      CASE_REPEATED_CORNERS: begin
+        // Each corner's slot released once, the first fill slow
+        triangles.push_back(triangle(a, a, a));
+        triangles.push_back(triangle(b, b, b));
+        triangles.push_back(triangle(c, c, c));
+        triangles.push_back(triangle(d, d, d));
+        triangles.push_back(triangle(e, e, e));
+        slow[a] = 12;
+      end
+      CASE_SET_FITS: begin
+        // Four indices in a set of four ways: none is ever read twice
+        triangles.push_back(triangle(a, a, a));
+        triangles.push_back(triangle(b, b, b));
+        triangles.push_back(triangle(c, c, c));
+        add_fillers(triangles, 0, 16, bank);
+        triangles.push_back(triangle(d, d, d));
+        add_fillers(triangles, 16, 16, bank);
+        triangles.push_back(triangle(a, b, c));
+        triangles.push_back(triangle(d, a, b));
+      end
+      CASE_RECENT_KEPT: begin
+        // C and then A are looked up again after D fills the set. A four-way tree pseudo-LRU gives neither of the
+        // last two ways used to E.
+        triangles.push_back(triangle(a, a, a));
+        triangles.push_back(triangle(b, b, b));
+        triangles.push_back(triangle(c, c, c));
+        triangles.push_back(triangle(d, d, d));
+        add_fillers(triangles, 0, 12, bank);
+        triangles.push_back(triangle(c, c, c));
+        add_fillers(triangles, 12, 12, bank);
+        triangles.push_back(triangle(a, a, a));
+        add_fillers(triangles, 24, 12, bank);
+        triangles.push_back(triangle(e, e, e));
+        add_fillers(triangles, 36, 12, bank);
+        triangles.push_back(triangle(c, c, a));
+      end
+      CASE_DEEP_MISSES: begin
+        // Five triangles of three misses and one of a single miss, all slow to fill, so that the last miss finds
+        // one vertex read free
+        for (int t = 0; t < 6; t++) begin
+          if (t < 5) begin
+            triangles.push_back(triangle(vertex(8'h40, 2 + t, bank + 1), vertex(8'h40, 2 + t, bank + 2), vertex(8'h40, 2 + t, bank + 3)));
+          end else begin
+            triangles.push_back(triangle(vertex(8'h40, 2 + t, bank), vertex(8'h40, 2 + t, bank), vertex(8'h40, 2 + t, bank)));
+          end
+          for (int j = 0; j < 3; j++) begin
+            slow[triangles[t][16*j +: 16]] = 150;
+          end
+        end
+      end
+      CASE_FULL_WAIT: begin
+        // (A,A,A) to (D,D,D) wait for their fills and hold every way of the set, so E waits for a way
+        triangles.push_back(triangle(a, a, a));
+        triangles.push_back(triangle(b, b, b));
+        triangles.push_back(triangle(c, c, c));
+        triangles.push_back(triangle(d, d, d));
+        add_fillers(triangles, 0, 2, bank);
+        triangles.push_back(triangle(e, e, e));
+        slow[a] = SLOW_FILL;
+        slow[b] = SLOW_FILL;
+        slow[c] = SLOW_FILL;
+        slow[d] = SLOW_FILL;
+      end
+      default: begin
+        // CASE_HELD_CORNER. The triangle eight places ahead of (C,D,E) ends with A. While E waits for a way, A is
+        // held by the seventh triangle, slow to fill, and B by the eighth, slower still. Once the seventh has left,
+        // E must take A's way and not wait for the eighth.
+        logic [47:0] opener;
+        logic [47:0] a_holder;
+        logic [47:0] b_holder;
+        opener = filler(0, bank);
+        a_holder = filler(6, bank);
+        b_holder = filler(7, bank);
+        triangles.push_back(triangle(opener[15:0], opener[31:16], a));
+        add_fillers(triangles, 1, 5, bank);
+        triangles.push_back(triangle(a, a_holder[15:0], a_holder[31:16]));
+        triangles.push_back(triangle(b, b_holder[15:0], b_holder[31:16]));
+        triangles.push_back(triangle(c, d, e));
+        slow[a_holder[15:0]] = 60;
+        slow[b] = 200;
+      end
+    endcase
+  endfunction
+
+  // The case follows pad fillers in every slice and is filled up to a multiple of eight triangles, so that the eight
+  // pads move it through every place of a triangle queue of up to eight entries
+  task automatic run_case(input case_e number, input int pad);
+    draw_t draw;
+    int first_line;
+    logic [47:0] triangles [$];
+    logic [47:0] padded [$];
+    int slow [logic [15:0]];
+    set_traffic(100, 4, 6, 0, 100, 100, 100);
+    u_fabric.tail_percent = 0;
+    u_fabric.burst_percent = 0;
+    draw = scene.bases(4);
+    first_line = random.below(1900);
+    u_fabric.hold.delete();
+    for (int k = 0; k < 4; k++) begin
+      case_triangles(number, k, triangles, slow);
+      padded.delete();
+      add_fillers(padded, 48, pad, k);
+      padded = {padded, triangles};
+      add_fillers(padded, 56, (8 - padded.size() % 8) % 8, k);
+      scene.put_triangles(draw, k, padded, first_line);
+      foreach (slow[index]) begin
+        u_fabric.hold[draw.vtx_base[39:5] + {20'd0, index[15:1]}] = slow[index];
+      end
+    end
+    run_draw(draw, $sformatf("%s after %0d", number.name(), pad), 4000);
+
+    if (number == CASE_RECENT_KEPT) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int tag = 0; tag <= 2; tag += 2) begin
+          logic [34:0] beat;
+          int reads;
+          beat = draw.vtx_base[39:5] + {20'd0, vertex(tag, 1, k) >> 1};
+          reads = u_fabric.vertex_reads[k].exists(beat) ? u_fabric.vertex_reads[k][beat] : 0;
+          if (reads != 1) begin
+            plr_log::error($sformatf("%s after %0d: slice %0d read %s %0d times, not once", number.name(), pad, k,
+                                     (tag == 0) ? "A" : "C", reads));
+          end
+        end
+      end
+    end
+
+    if (number == CASE_DEEP_MISSES) begin
+      for (int k = 0; k < 4; k++) begin
+        if (u_fabric.vertex_open_most[k] != VERTEX_READS) begin
+          plr_log::error($sformatf("%s after %0d: slice %0d had at most %0d vertex reads outstanding, not %0d", number.name(),
+                                   pad, k, u_fabric.vertex_open_most[k], VERTEX_READS));
+        end
+      end
+    end
+
+    if (number == CASE_HELD_CORNER) begin
+      for (int k = 0; k < 4; k++) begin
+        longint left;
+        longint read;
+        left = sink_taken(k, pad + 6);
+        read = u_fabric.first_vertex_read(k, draw.vtx_base[39:5] + {20'd0, vertex(4, 1, k) >> 1});
+        if (read < 0 || read > left + FREE_WAY_WAIT) begin
+          plr_log::error($sformatf("%s after %0d: slice %0d read E in cycle %0d, the triangle holding A was taken in cycle %0d",
+                                   number.name(), pad, k, read, left));
+        end
+      end
+    end
+    u_fabric.hold.delete();
+  endtask
+
+  // Empty beats in every place of the triangle queues, and empty tiles taken while the next tile's words wait
+  task automatic run_empty_tiles();
+    draw_t draw;
+    set_traffic(100, 4, 20, 0, 100, 100, 100);
+    draw = scene.bases(48);
+    for (int t = 0; t < 48; t++) begin
+      logic [47:0] triangles [$];
+      triangles.delete();
+      case (t / 4)
+        0: add_fillers(triangles, 0, 40, t % 4);
+        2, 11: add_fillers(triangles, t, 3, t % 4);
+        default: ;
+      endcase
+      if (triangles.size() > 0) begin
+        scene.put_triangles(draw, t, triangles, 64 * (t / 4));
+      end else begin
+        scene.put_empty(draw, t);
+      end
+    end
+    program_draw(draw);
+    start_draw();
+    u_sink0.stall(cycle + 60, cycle + 400);
+    u_sink1.stall(cycle + 60, cycle + 400);
+    u_sink2.stall(cycle + 60, cycle + 400);
+    u_sink3.stall(cycle + 60, cycle + 400);
+    wait_done(4000);
+    check_draw("empty tiles");
+  endtask
+
+  // The last two cases meet a queue hazard only in some places of the queue, so they run in all eight
+  task automatic run_cases();
+    for (int number = CASE_STALE_STALL; number < CASE_FULL_WAIT; number++) begin
+      run_case(case_e'(number), random.below(8));
+    end
+    for (int pad = 0; pad < 8; pad++) begin
+      run_case(CASE_FULL_WAIT, pad);
+      run_case(CASE_HELD_CORNER, pad);
+    end
+    run_empty_tiles();
+  endtask
+
+  // Sustained index hits on one bank while another slice's line fills land in it. A fill row is written only in a
+  // cycle that grants no other set, so the hits never get a retry, and once warm the slice loses at most a cycle
+  // now and then to the other slice's grants.
+  localparam int HOLD_PASSES = 6;
+  localparam int HOLD_GAP = 4;
+
+  task automatic run_bank_hold();
+    draw_t draw;
+    for (int bank = 0; bank < 4; bank++) begin
+      int gap;
+      set_traffic(100, 8, 24, 0, 100, 100, 100);
+      draw = scene.bases(4);
+      scene.bank_hold(draw, bank, HOLD_PASSES, 12);
+      run_draw(draw, $sformatf("index bank %0d hold", bank), 20000);
+      gap = 0;
+      for (int i = 257; i < u_sink0.taken.size(); i++) begin
+        if (u_sink0.taken[i] - u_sink0.taken[i-1] > gap) begin
+          gap = int'(u_sink0.taken[i] - u_sink0.taken[i-1]);
+        end
+      end
+      plr_log::note($sformatf("index bank %0d hold: longest gap %0d cycles between warm beats of rast0", bank, gap));
+      if (gap > HOLD_GAP) begin
+        plr_log::error($sformatf("index bank %0d hold: rast0 waited %0d cycles between two beats of resident lines", bank, gap));
+      end
+    end
+  endtask
+
   // Sequences
 
   task automatic test_workload();
@@ -787,6 +1129,7 @@ module plr_top_tb;
     wait_done(60000, 40);
     check_draw("workload");
     $display("FIGURE cycles %0d", done_edge - start_edge);
+    run_bank_hold();
   endtask
 
   task automatic test_regs();
@@ -971,6 +1314,7 @@ module plr_top_tb;
   // Each raster pipe stalled in turn, the east edge stalled, the fabric slow to take requests
   task automatic test_stall();
     draw_t draw;
+    run_cases();
     set_traffic(30, 4, 60, 5, 100, 100, 100);
     u_fabric.burst_percent = 30;
     draw = scene.bases(48);
