@@ -6,7 +6,7 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the placed top level (`make pictures`): the four slice abstracts in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.placed.png` shows the placed slice.
 
-The design is not signed off. Both levels are synthesized at full size, scanned and placed on their floorplans; clock trees, routing, GDS and the sign-off runs of layout and timing have not been done yet. What fails now is listed in `signoff/pending` and in the table below.
+The design is not signed off. Both levels are synthesized at full size, scanned and placed on their floorplans; clock trees, routing, GDS and the sign-off runs of layout and timing have not been done yet. Nothing is in `signoff/pending` yet, because the checks that would fail (layout, timing with parasitics, DRC, LVS, IR drop) have not run; the table below says what has.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Figures are from the commit named in each row, on this machine. Timing is setup 
 
 The run records in `runs/` give the causes behind these figures, and the bench, latency bench and floorplan check are described in `doc/design_review.rst`.
 
-Open items: the slice's mutant score is 21 of 30 against a bar of 26 (`signoff/pending`); the top's placer estimated routing congestion of about 1.39 in its worst 0.5% of tiles, which global routing has yet to measure; the slice's timing views come from the unrouted, untreed slice; and a line fill of the index cache can wait for as long as other slices keep reading other sets of its bank.
+Open items: the top's placer estimated routing congestion of about 1.39 in its worst 0.5% of tiles, which global routing has yet to measure; the slice's timing views come from the unrouted, untreed slice; and a line fill of the index cache can wait for as long as other slices keep reading other sets of its bank.
 
 ## Building and testing
 
