@@ -1063,11 +1063,11 @@ command's bench check, the latency bench over 24 seeds and the four-state reset
 simulation. The four design runs of the vertex cache's Murphi models pass, and
 each seeded fault gives its counterexample (see Vertex cache model checking,
 sections Results and Seeded faults and bench tests). The sign-off command's
-mutant check has passed its bars at the top level, on the RTL before the fix of
-the index fill livelock (see `Index cache`_). At the slice level it is still
-open, with 21 of 30 mutants caught against a bar of 26. The slice has had its
-first synthesis and the top a synthesis of its own units. No placement,
-routing, timing or IR run exists yet. The table says where each main figure
+mutant check passes its bars at both levels since the bench was extended for
+the survivors of its first draw (commit 00ef149). Both levels are synthesized,
+scanned and placed (see the run records): the slice at -44.8 ps of setup slack
+at SS and the top at +31.9 ps. No clock tree, routing, flat timing or IR run
+exists yet. The table says where each main figure
 comes from.
 
 .. list-table::
