@@ -59,7 +59,8 @@ PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
 
 .PHONY: pictures model all synth-slice floorplan-slice place-slice abstract-slice \
   synth-top floorplan-top place-top check-floorplan early-slice early-top ci \
-  cts-slice route-slice final-slice cts-top route-top final-top clean
+  cts-slice route-slice final-slice cts-top route-top final-top abstract-top \
+  handoff signoff bumps clean
 
 all: place-top
 
@@ -84,20 +85,35 @@ place-slice: floorplan-slice
 	$(RUN_STAGE) $(SLICE_DIR)/3_place.odb "$(SLICE_ORFS) do-place" \
 	  $(SLICE_DIR)/2_floorplan.odb.key $(PLACE_FILES)
 
-# Views of the placed slice for the top, one corner a session, since a
+# Clock tree, routing and finishing of the slice
+CLOSURE_FILES = flow/closure.mk flow/cts_prepare.tcl flow/cts_finish.tcl
+
+cts-slice: place-slice
+	$(RUN_STAGE) $(SLICE_DIR)/4_cts.odb "$(SLICE_ORFS) do-cts" \
+	  $(SLICE_DIR)/3_place.odb.key $(CLOSURE_FILES) $(SLICE_SDC)
+
+route-slice: cts-slice
+	$(RUN_STAGE) $(SLICE_DIR)/5_route.odb "$(SLICE_ORFS) do-route" \
+	  $(SLICE_DIR)/4_cts.odb.key flow/closure.mk
+
+final-slice: route-slice
+	$(RUN_STAGE) $(SLICE_DIR)/6_final.gds "$(SLICE_ORFS) do-finish do-gds" \
+	  $(SLICE_DIR)/5_route.odb.key flow/closure.mk
+
+# Views of the routed slice for the top, one corner a session, since a
 # session with several corners writes the slow clock-to-output into all.
-# They are written from a copy of the stage's SDC without the clock port's
+# They are written from a copy of the final SDC without the clock port's
 # driving cell, which write_timing_model would count into every arc.
-abstract-slice: place-slice
+abstract-slice: final-slice
 	$(RUN_STAGE) $(SLICE_VIEWS)/plr_slice.lef \
 	  "rm -rf $(SLICE_VIEWS)/work && mkdir -p $(SLICE_VIEWS)/work && \
-	   cp $(SLICE_DIR)/3_place.odb $(SLICE_VIEWS)/work/ && \
-	   grep -v '^set_driving_cell .*get_ports {clk}' $(SLICE_DIR)/3_place.sdc > $(SLICE_VIEWS)/work/3_place.sdc && \
+	   cp $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_VIEWS)/work/ && \
+	   grep -v '^set_driving_cell .*get_ports {clk}' $(SLICE_DIR)/6_final.sdc > $(SLICE_VIEWS)/work/6_final.sdc && \
 	   for corner in ss tt ff; do \
-	     $(SLICE_ORFS) RESULTS_DIR=$(abspath $(SLICE_VIEWS))/work ABSTRACT_SOURCE=3_place CORNERS=\$$corner do-generate_abstract && \
+	     $(SLICE_ORFS) RESULTS_DIR=$(abspath $(SLICE_VIEWS))/work ABSTRACT_SOURCE=6_final CORNERS=\$$corner do-generate_abstract && \
 	     cp $(SLICE_VIEWS)/work/plr_slice_\$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
 	   done && cp $(SLICE_VIEWS)/work/plr_slice.lef $(SLICE_VIEWS)/" \
-	  $(SLICE_DIR)/3_place.odb.key
+	  $(SLICE_DIR)/6_final.gds.key
 
 # Top
 
@@ -119,6 +135,60 @@ floorplan-top: synth-top abstract-slice
 place-top: floorplan-top
 	$(RUN_STAGE) $(TOP_DIR)/3_place.odb "$(TOP_PLACE_ORFS) do-place" \
 	  $(TOP_DIR)/2_floorplan.odb.key $(PLACE_FILES)
+
+cts-top: place-top
+	$(RUN_STAGE) $(TOP_DIR)/4_cts.odb "$(TOP_PLACE_ORFS) do-cts" \
+	  $(TOP_DIR)/3_place.odb.key $(CLOSURE_FILES) $(TOP_SDC)
+
+route-top: cts-top
+	$(RUN_STAGE) $(TOP_DIR)/5_route.odb "$(TOP_PLACE_ORFS) do-route" \
+	  $(TOP_DIR)/4_cts.odb.key flow/closure.mk
+
+# The top's GDS is the assembled block, with the routed slice merged in
+final-top: route-top
+	$(RUN_STAGE) $(TOP_DIR)/6_final.gds \
+	  "$(TOP_PLACE_ORFS) PLR_SLICE_GDS=$(abspath $(SLICE_DIR))/6_final.gds do-finish do-gds" \
+	  $(TOP_DIR)/5_route.odb.key flow/closure.mk $(SLICE_DIR)/6_final.gds.key
+
+# Views of the routed top for the chip, written as the slice's are
+TOP_VIEWS = $(TOP_DIR)/views
+
+abstract-top: final-top
+	$(RUN_STAGE) $(TOP_VIEWS)/plr_top.lef \
+	  "rm -rf $(TOP_VIEWS)/work && mkdir -p $(TOP_VIEWS)/work && \
+	   cp $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_VIEWS)/work/ && \
+	   grep -v '^set_driving_cell .*get_ports {clk}' $(TOP_DIR)/6_final.sdc > $(TOP_VIEWS)/work/6_final.sdc && \
+	   for corner in ss tt ff; do \
+	     $(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_VIEWS))/work ABSTRACT_SOURCE=6_final CORNERS=\$$corner do-generate_abstract && \
+	     cp $(TOP_VIEWS)/work/plr_top_\$$corner.lib $(TOP_VIEWS)/ || exit 1; \
+	   done && cp $(TOP_VIEWS)/work/plr_top.lef $(TOP_VIEWS)/" \
+	  $(TOP_DIR)/6_final.gds.key
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC.
+# The top's GDS is the assembled block.
+HANDOFF = $(BUILD)/handoff
+
+handoff: abstract-slice abstract-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/plr_slice $(HANDOFF)/plr_top
+	for level in plr_slice plr_top; do \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
+
+# Every level rebuilt to GDS, then the sign-off command at each level and
+# the project's own checks; outside CI, and hours long
+signoff: handoff
+	scripts/signoff_all
+
+# Supply feed points of the top's bumps for the static drop analysis,
+# a generated file that is committed
+bumps: floorplan-top
+	BUMP_ODB=$(TOP_DIR)/2_floorplan.odb BUMP_TOML=signoff/plr_top.bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
 
 # Floorplan and scan targets of the placed slice
 check-floorplan: place-slice
@@ -146,14 +216,14 @@ pictures:
 model:
 	$(MAKE) -C model/murphi model
 
+# Own sign-off scripts and the scan shift simulation
+include scripts/checks.mk
+include tests/scan/scan.mk
+
 # What CI runs on every landing
 ci:
 	scripts/ci.sh
 
-# Later stages are not written yet
-cts-slice route-slice final-slice cts-top route-top final-top:
-	@echo "$@: not implemented yet" >&2
-	@exit 1
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)

@@ -319,8 +319,8 @@ ports                                      input delay      output delay
 ``job_*``, ``mreq_*``                      550 ps           550 ps
 ``fill_*``, ``irsp_*``, ``rst_n``          550 ps
 ``stat_*``                                                  550 ps
-``ireq_valid``, ``ireq_id``, ``ireq_tag``                   700 ps
-``ireq_ready``                             700 ps
+``ireq_valid``, ``ireq_id``, ``ireq_tag``                   750 ps
+``ireq_ready``                             640 ps
 ``rast_*``                                 380 ps           380 ps
 ``ft_in_*``, ``ft_out_*``                  480 ps           480 ps
 ``scan_*``, ``test_mode``                  shift mode only  shift mode only

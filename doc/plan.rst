@@ -543,8 +543,9 @@ of the first synthesis. The slice has 7,226 flops, about 900 a chain.
 
 Clock gating uses ``ICGx1`` behind ``plr_clock_gate`` on wide registers with a
 common load enable: the feedthrough stations, the raster output registers, the
-fill data stations and the landing buffers. The lookup's stage registers are
-gated too. The slice's first synthesis has 58 clock gates.
+fill data stations and the landing buffers. The slice's first synthesis had
+58 clock gates. The five on the lookup's stage registers were removed after
+the first clock tree (run record Slice clock tree), which leaves 53.
 
 
 Floorplan
@@ -865,13 +866,16 @@ between the slice and the top.
        detours and the crossbar's select. The longest runs, from slice 3 to the
        west end (about 700 µm), need about 360 ps and also fit.
    * - ``ireq_valid``, ``ireq_id``, ``ireq_tag`` out and ``ireq_ready`` in
-     - 492.5 ps
-     - 207.5 ps each way
-     - the request leaves the slice's request register by 207.5 ps, crosses up
+     - 482.5 ps
+     - 157.5 ps out, 267.5 ps in
+     - the request leaves the slice's request register by 157.5 ps, crosses up
        to about 400 µm to the bank, is arbitrated, and the grant crosses back by
-       700 ps. The slice then has 207.5 ps to load the grant. Wire out, about
-       150 ps of arbitration and wire back fit in the top's 492.5 ps with about
-       40 ps to spare.
+       640 ps. The slice then has 267.5 ps to load the grant. Wire out, about
+       150 ps of arbitration and wire back fit in the top's 482.5 ps with about
+       30 ps to spare. The first split gave 207.5 ps each way, but the slice's
+       grant logic after the clock tree needed about 270 ps while its request
+       left the register about 140 ps after the mean clock arrival, so 60 ps
+       moved to the input and 50 ps came from the output.
    * - ``rast_*``
      - 50 ps
      - 527.5 ps

@@ -485,10 +485,16 @@ a bubble.
 
 L1 is the tight stage. The row comes out of the register file about 230 ps
 after the clock, and a stall must still change the next read address before
-the register file's setup. The stage registers of the lookup therefore sit on
-gated clocks, so that the stall drives a few clock gates instead of every
-flop, the read enable does not depend on the stall, and the choice between
-the two probe answers is made after their flops. The record SRAM address is
+the register file's setup. The read enable does not depend on the stall, and
+the choice between the two probe answers is made after their flops.
+
+The lookup's stage registers load on plain enables, with no clock gate. A
+first version gated them with the stall and the advance, which kept the
+stall's fanout small before the clock tree. After the tree the gates are
+clocked about 200 ps ahead of the flops that compute their enables, so the
+enables missed setup by up to 66 ps, and the gated branches cost 2,686 hold
+buffers. With plain enables the same slice needed 34 (run record Slice clock
+tree). The record SRAM address is
 driven from a one-hot queue head, and the bank of a record write comes
 one-hot from its own flops.
 
@@ -503,7 +509,7 @@ No slice-level timing has been run.
 ================== ======= ===== ============= =========================
 unit               cells   flops clock gates   macros
 ================== ======= ===== ============= =========================
-``plr_vc_lookup``  2,135   509   5             4 ``fakeregfile_64x64``
+``plr_vc_lookup``  2,135   509   5 (now 0)     4 ``fakeregfile_64x64``
 ``plr_vc_miss``    3,545   606   17
 ``plr_tri_queue``  7,104   1,270 8             8 ``fakeram_256x64``
 ================== ======= ===== ============= =========================

@@ -44,3 +44,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
+
+# Clock tree, routing and finishing
+include $(PLR_FLOW)/closure.mk

@@ -333,7 +333,6 @@ module plr_slice (
   ) u_vc_lookup (
     .clk          (clk),
     .rst_n        (reset_n),
-    .test_mode    (test_mode),
     .tri_valid    (tri_valid),
     .tri_ready    (tri_ready),
     .tri_idx0     (tri_idx0),

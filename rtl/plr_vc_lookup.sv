@@ -11,7 +11,6 @@ module plr_vc_lookup #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
 
   input  logic        tri_valid,
   output logic        tri_ready,
@@ -209,14 +208,6 @@ module plr_vc_lookup #(
   logic [WAY_BITS-1:0] l3_way [4];
   logic [TREE-1:0] l3_plru [4];
 
-  // Gated clocks of the wide stage registers, which keep the stall's
-  // fanout small
-  logic        s_clk;
-  logic        t_clk;
-  logic        g_clk;
-  logic        l1_clk;
-  logic        l2_clk;
-
   // Tag register files and the invalidation walk
   logic [3:0]  rf_ren;
   logic [5:0]  rf_raddr [4];
@@ -257,37 +248,27 @@ module plr_vc_lookup #(
     end
   end
 
-  plr_clock_gate u_s_gate (
-    .clk         (clk),
-    .enable      (tri_take & ~t_load),
-    .test_enable (test_mode),
-    .gated_clk   (s_clk)
-  );
-
-  always_ff @(posedge s_clk) begin
-    s_idx[0] <= tri_idx0;
-    s_idx[1] <= tri_idx1;
-    s_idx[2] <= tri_idx2;
-    s_attr <= tri_attr;
-    s_last <= tri_last;
-    s_empty <= tri_empty;
+  always_ff @(posedge clk) begin
+    if (tri_take & ~t_load) begin
+      s_idx[0] <= tri_idx0;
+      s_idx[1] <= tri_idx1;
+      s_idx[2] <= tri_idx2;
+      s_attr <= tri_attr;
+      s_last <= tri_last;
+      s_empty <= tri_empty;
+    end
   end
 
-  plr_clock_gate u_t_gate (
-    .clk         (clk),
-    .enable      (t_load),
-    .test_enable (test_mode),
-    .gated_clk   (t_clk)
-  );
-
-  always_ff @(posedge t_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      t_idx[k] <= in_idx[k];
+  always_ff @(posedge clk) begin
+    if (t_load) begin
+      for (int k = 0; k < 3; k++) begin
+        t_idx[k] <= in_idx[k];
+      end
+      t_attr <= in_attr;
+      t_last <= in_last;
+      t_empty <= in_empty;
+      t_dup <= in_dup;
     end
-    t_attr <= in_attr;
-    t_last <= in_last;
-    t_empty <= in_empty;
-    t_dup <= in_dup;
   end
 
   // Owners not yet issued. Corner 1 is merged into corner 0 when their
@@ -353,28 +334,23 @@ module plr_vc_lookup #(
     end
   end
 
-  plr_clock_gate u_g_gate (
-    .clk         (clk),
-    .enable      (g_load),
-    .test_enable (test_mode),
-    .gated_clk   (g_clk)
-  );
-
-  always_ff @(posedge g_clk) begin
-    g_look <= select_look;
-    for (int k = 0; k < 4; k++) begin
-      g_index[k] <= select_index[k];
+  always_ff @(posedge clk) begin
+    if (g_load) begin
+      g_look <= select_look;
+      for (int k = 0; k < 4; k++) begin
+        g_index[k] <= select_index[k];
+      end
+      g_first <= t_first;
+      g_final <= (t_left & ~select) == 3'd0;
+      g_corner <= t_empty ? 3'd0 : select_corner;
+      for (int k = 0; k < 3; k++) begin
+        g_bank[k] <= t_bank[k];
+      end
+      g_dup <= t_dup;
+      g_attr <= t_attr;
+      g_last <= t_last;
+      g_empty <= t_empty;
     end
-    g_first <= t_first;
-    g_final <= (t_left & ~select) == 3'd0;
-    g_corner <= t_empty ? 3'd0 : select_corner;
-    for (int k = 0; k < 3; k++) begin
-      g_bank[k] <= t_bank[k];
-    end
-    g_dup <= t_dup;
-    g_attr <= t_attr;
-    g_last <= t_last;
-    g_empty <= t_empty;
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_sets
@@ -502,28 +478,23 @@ module plr_vc_lookup #(
     assign l1_used[b] = l1_held ? l1_used_hold[b] : l1_used_next[b];
   end
 
-  plr_clock_gate u_l1_gate (
-    .clk         (clk),
-    .enable      (~stall),
-    .test_enable (test_mode),
-    .gated_clk   (l1_clk)
-  );
-
-  always_ff @(posedge l1_clk) begin
-    l1_look <= g_look;
-    for (int k = 0; k < 4; k++) begin
-      l1_index[k] <= g_index[k];
+  always_ff @(posedge clk) begin
+    if (~stall) begin
+      l1_look <= g_look;
+      for (int k = 0; k < 4; k++) begin
+        l1_index[k] <= g_index[k];
+      end
+      l1_first <= g_first;
+      l1_final <= g_final;
+      l1_corner <= g_corner;
+      for (int k = 0; k < 3; k++) begin
+        l1_bank[k] <= g_bank[k];
+      end
+      l1_dup <= g_dup;
+      l1_attr <= g_attr;
+      l1_last <= g_last;
+      l1_empty <= g_empty;
     end
-    l1_first <= g_first;
-    l1_final <= g_final;
-    l1_corner <= g_corner;
-    for (int k = 0; k < 3; k++) begin
-      l1_bank[k] <= g_bank[k];
-    end
-    l1_dup <= g_dup;
-    l1_attr <= g_attr;
-    l1_last <= g_last;
-    l1_empty <= g_empty;
   end
 
   // L2 register
@@ -535,36 +506,31 @@ module plr_vc_lookup #(
     end
   end
 
-  plr_clock_gate u_l2_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (test_mode),
-    .gated_clk   (l2_clk)
-  );
-
-  always_ff @(posedge l2_clk) begin
-    l2_look <= l1_look;
-    for (int k = 0; k < 4; k++) begin
-      l2_index[k] <= l1_index[k];
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      l2_look <= l1_look;
+      for (int k = 0; k < 4; k++) begin
+        l2_index[k] <= l1_index[k];
+      end
+      l2_miss <= miss;
+      for (int k = 0; k < 4; k++) begin
+        l2_way[k] <= way[k];
+      end
+      for (int k = 0; k < 4; k++) begin
+        l2_plru[k] <= plru_view[k];
+      end
+      l2_wait <= pending;
+      l2_first <= l1_first;
+      l2_final <= l1_final;
+      l2_corner <= l1_corner;
+      for (int k = 0; k < 3; k++) begin
+        l2_bank[k] <= l1_bank[k];
+      end
+      l2_dup <= l1_dup;
+      l2_attr <= l1_attr;
+      l2_last <= l1_last;
+      l2_empty <= l1_empty;
     end
-    l2_miss <= miss;
-    for (int k = 0; k < 4; k++) begin
-      l2_way[k] <= way[k];
-    end
-    for (int k = 0; k < 4; k++) begin
-      l2_plru[k] <= plru_view[k];
-    end
-    l2_wait <= pending;
-    l2_first <= l1_first;
-    l2_final <= l1_final;
-    l2_corner <= l1_corner;
-    for (int k = 0; k < 3; k++) begin
-      l2_bank[k] <= l1_bank[k];
-    end
-    l2_dup <= l1_dup;
-    l2_attr <= l1_attr;
-    l2_last <= l1_last;
-    l2_empty <= l1_empty;
   end
 
   // L2: pseudo-LRU touch, tag row write, miss entries, queue entry

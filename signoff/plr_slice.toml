@@ -58,12 +58,12 @@ output_ns = [0.0, 0.550]
 [[timing.port]]
 name = "ireq_ready"
 modes = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.0, 0.640]
 
 [[timing.port]]
 name = "ireq_*"
 modes = ["func"]
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = "rast_*"

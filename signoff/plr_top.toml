@@ -1,5 +1,5 @@
 # Sign-off of the top level with its four slices
-include = "signoff/plr_top.limits.toml"
+include = ["signoff/plr_top.limits.toml", "signoff/plr_top.bumps.toml"]
 design = "designs/plr_top.json"
 patience = 6
 

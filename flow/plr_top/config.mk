@@ -36,6 +36,12 @@ export FF_LIB_FILES += $(PLR_SLICE_VIEWS)/plr_slice_ff.lib
 export TT_LIB_FILES += $(PLR_SLICE_VIEWS)/plr_slice_tt.lib
 endif
 
+# The routed slice's GDS, merged into the top's, so that the top's GDS is
+# the assembled block
+ifneq ($(PLR_SLICE_GDS),)
+export ADDITIONAL_GDS = $(PLR_SLICE_GDS)
+endif
+
 # Floorplan
 export PLR_SPINE_HEIGHT = 80
 export PLR_CHANNEL = 10

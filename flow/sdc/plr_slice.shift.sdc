@@ -39,9 +39,9 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Index requests, granted by the bank in the same cycle
 set index_outputs [get_ports {ireq_valid ireq_id[*] ireq_tag[*]}]
-set_input_delay {*}$outside -max 700 [get_ports ireq_ready]
+set_input_delay {*}$outside -max 640 [get_ports ireq_ready]
 set_input_delay {*}$outside -min 0 [get_ports ireq_ready]
-set_output_delay {*}$outside -max 700 $index_outputs
+set_output_delay {*}$outside -max 750 $index_outputs
 set_output_delay {*}$outside -min 0 $index_outputs
 
 # Raster pipe, north edge

@@ -39,7 +39,6 @@ module plr_vc_lookup_tb;
   plr_vc_lookup dut (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_mode    (1'b0),
     .tri_valid    (tri_valid),
     .tri_ready    (tri_ready),
     .tri_idx0     (tri_idx[0]),

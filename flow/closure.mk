@@ -1,0 +1,23 @@
+# ORFS settings from the clock tree to the GDS, shared by plr_slice and plr_top.
+# They are kept apart from common.mk so that a change here redoes only the
+# stages from the clock tree on.
+
+# Clock tree: LVT buffers, with the SRAM clock pins taken off before the
+# tree is built and tapped ahead of their registers after it
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PLR_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(PLR_FLOW)/cts_finish.tcl
+
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read again
+# against the built tree, and not by the stage itself
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone, so repair keeps a margin of 10 ps (in the SDC's unit, ps)
+export HOLD_SLACK_MARGIN = 10
+
+# Global routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
