@@ -31,6 +31,8 @@ for level in ${CI_LEVELS:-plr_slice plr_top}; do
     step "function_$level" run_signoff run -j "${CI_JOBS:-8}" "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "build/ci/signoff_$level"
 done
 
+step checks_selftest make checks-selftest
+step scan_selftest make scan-shift-selftest
 step place_slice make place-slice
 step floorplan_check make check-floorplan
 step early_plr_slice run_signoff run -j "${CI_JOBS:-8}" signoff/plr_slice.toml --early build/plr_slice/3_place.odb --out build/ci/early_plr_slice

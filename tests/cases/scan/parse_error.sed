@@ -1,0 +1,2 @@
+# Closing parenthesis of f30 lost
+/ f30 /s/));$/);/

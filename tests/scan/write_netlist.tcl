@@ -1,0 +1,3 @@
+# Gate-level netlist of a placed database
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
