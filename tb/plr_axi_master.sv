@@ -47,6 +47,8 @@ module plr_axi_master
   bit        lower_aw = 1'b0;
   bit        lower_w = 1'b0;
   bit        lower_ar = 1'b0;
+  int        aw_wait = 0;
+  int        w_wait = 0;
   bit        b_waiting = 1'b0;
   bit        r_waiting = 1'b0;
   logic [1:0]  b_waiting_resp = '0;
@@ -87,6 +89,8 @@ module plr_axi_master
     op.wdata = wdata;
     op.wstrb = wstrb;
     op.raddr = raddr;
+    op.aw_delay = 0;
+    op.w_delay = 0;
     queue.push_back(op);
     next_id++;
     return op.id;
@@ -100,8 +104,14 @@ module plr_axi_master
     results.delete(id);
   endtask
 
-  task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb, output axi_result_t answer);
-    collect(post(1'b1, 1'b0, addr, data, strb, '0), answer);
+  // A delay raises the address or the data that many SoC cycles after the start of the access
+  task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb, output axi_result_t answer,
+                       input int aw_delay = 0, input int w_delay = 0);
+    int id;
+    id = post(1'b1, 1'b0, addr, data, strb, '0);
+    queue[$].aw_delay = aw_delay;
+    queue[$].w_delay = w_delay;
+    collect(id, answer);
   endtask
 
   task automatic read(input logic [11:0] addr, output axi_result_t answer);
@@ -146,6 +156,8 @@ module plr_axi_master
       lower_aw = 1'b0;
       lower_w = 1'b0;
       lower_ar = 1'b0;
+      aw_wait = 0;
+      w_wait = 0;
       b_waiting = 1'b0;
       r_waiting = 1'b0;
       b_due = -1;
@@ -156,17 +168,37 @@ module plr_axi_master
         released = cycle;
         was_reset = 1'b0;
       end
+      // A write apart shows the inverse of its address or data whenever that channel is not valid, so that the
+      // slave must use what it took
       if (lower_aw) begin
         axi_awvalid = 1'b0;
         lower_aw = 1'b0;
+        if (current.aw_delay != current.w_delay) begin
+          axi_awaddr = ~current.waddr;
+        end
       end
       if (lower_w) begin
         axi_wvalid = 1'b0;
         lower_w = 1'b0;
+        if (current.aw_delay != current.w_delay) begin
+          axi_wdata = ~current.wdata;
+          axi_wstrb = ~current.wstrb;
+        end
       end
       if (lower_ar) begin
         axi_arvalid = 1'b0;
         lower_ar = 1'b0;
+      end
+      if (aw_wait > 0) begin
+        aw_wait--;
+        axi_awvalid = aw_wait == 0;
+        axi_awaddr = axi_awvalid ? current.waddr : ~current.waddr;
+      end
+      if (w_wait > 0) begin
+        w_wait--;
+        axi_wvalid = w_wait == 0;
+        axi_wdata = axi_wvalid ? current.wdata : ~current.wdata;
+        axi_wstrb = axi_wvalid ? current.wstrb : ~current.wstrb;
       end
       if (!busy && queue.size() > 0) begin
         if (gap > 0) begin
@@ -187,11 +219,13 @@ module plr_axi_master
           ar_done = !current.read;
           r_done = !current.read;
           if (current.write) begin
-            axi_awvalid = 1'b1;
-            axi_awaddr = current.waddr;
-            axi_wvalid = 1'b1;
-            axi_wdata = current.wdata;
-            axi_wstrb = current.wstrb;
+            aw_wait = current.aw_delay;
+            w_wait = current.w_delay;
+            axi_awvalid = aw_wait == 0;
+            axi_awaddr = axi_awvalid ? current.waddr : ~current.waddr;
+            axi_wvalid = w_wait == 0;
+            axi_wdata = axi_wvalid ? current.wdata : ~current.wdata;
+            axi_wstrb = axi_wvalid ? current.wstrb : ~current.wstrb;
           end
           if (current.read) begin
             axi_arvalid = 1'b1;
@@ -217,6 +251,12 @@ module plr_axi_master
         if (!axi_bvalid && !(axi_awready && axi_wready)) begin
           plr_log::error($sformatf("axi: write to %h not taken with no write response waiting", axi_awaddr));
         end
+      end
+      if (axi_awvalid && !axi_wvalid && settled && !axi_bvalid && !axi_awready) begin
+        plr_log::error($sformatf("axi: write address %h alone not taken with no write response waiting", axi_awaddr));
+      end
+      if (axi_wvalid && !axi_awvalid && settled && !axi_bvalid && !axi_wready) begin
+        plr_log::error($sformatf("axi: write data %h alone not taken with no write response waiting", axi_wdata));
       end
       if (axi_arvalid && settled && !axi_rvalid && !axi_arready) begin
         plr_log::error($sformatf("axi: read of %h not taken with no read data waiting", axi_araddr));

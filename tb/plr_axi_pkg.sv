@@ -9,6 +9,8 @@ package plr_axi_pkg;
     logic [31:0] wdata;
     logic [3:0]  wstrb;
     logic [11:0] raddr;
+    int          aw_delay;
+    int          w_delay;
   } axi_op_t;
 
   typedef struct {

@@ -421,9 +421,10 @@ module plr_top_tb;
 
   // Register access with the register map's rules checked
 
-  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
+                           input int aw_delay = 0, input int w_delay = 0);
     axi_result_t answer;
-    u_axi.write(addr, data, strb, answer);
+    u_axi.write(addr, data, strb, answer, aw_delay, w_delay);
     if (answer.aborted) begin
       return;
     end
@@ -1262,6 +1263,22 @@ module plr_top_tb;
     end
     reg_write(REG_STATUS, 32'hE, 4'h1);
     expect_reg(REG_STATUS, 32'h1, "after W1C of every bit");
+
+    // Address and data apart, in either order
+    foreach (rw[i]) begin
+      reg_write(rw[i], 32'(random.next()), 4'(random.below(16)), 1 + random.below(3), 0);
+      reg_read(rw[i], data, aborted);
+      reg_write(rw[i], 32'(random.next()), 4'(random.below(16)), 0, 1 + random.below(3));
+      reg_read(rw[i], data, aborted);
+    end
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'(random.next()), 4'hF, i % 2, 1 - i % 2);
+    end
+    reg_read(REG_TRI_COUNT, data, aborted);
+    reg_write(REG_TRI_COUNT, 32'hFFFF_FFFF, 4'hF, 0, 2);
+    expect_reg(REG_TRI_COUNT, data, "after a write apart to TRI_COUNT");
+    reg_write(REG_ID, 32'h0, 4'hF, 2, 0);
+    reg_read(REG_ID, data, aborted);
   endtask
 
   // One draw of each style, with random peers
