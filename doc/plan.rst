@@ -475,6 +475,19 @@ the registers on both sides of a slice port see the same mean clock arrival.
 The SRAM clock pins are tapped about 40 ps ahead of the registers' leaves (see
 `Internal paths`_).
 
+Clock trees are built by the flow's tree builder with LVT buffers (BUFx4,
+BUFx8 and BUFx12) and estimated on M5, where they are routed. Before the tree
+is built, our own script takes every SRAM and register file clock pin off the
+clock net. After it, each one joins the input net of the leaf buffer nearest
+to it that drives registers, which clocks it one buffer stage ahead of the
+registers around it. The tree builder puts clock gates on a tree of their
+own and delays the register tree to balance the gated branches, and at the
+top it also balances each slice's clock pin by the insertion delay that the
+slice's timing model gives. The committed SDC is then read again with the
+built tree, so that the port budgets count from the tree's mean register
+arrival, and timing is repaired with scan enable and test mode left free, so
+that the shift paths get hold repair too.
+
 Resets
 ------
 

@@ -16,8 +16,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # alone, so repair keeps a margin of 10 ps (in the SDC's unit, ps)
 export HOLD_SLACK_MARGIN = 10
 
-# Global routing
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Global routing. Repair after global routing is skipped: on the slice,
+# repair_design re-routed the net globally after every repeater it placed,
+# and one net had held it for over 30 minutes when it was stopped. Timing
+# is repaired after the tree and judged on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The kit's technology LEF has no antenna rules and no diode cell, so
+# antenna repair has nothing to do, and its check after global routing ran
+# for over six minutes on the slice before it was stopped
+export SKIP_ANTENNA_REPAIR_PRE_GRT = 1
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -87,6 +87,10 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
+# Placement's repair saw scan enable and test mode as constants and left
+# their nets unbuffered (67 ns of slew at the routed slice's scan flops)
+repair_design_helper
+
 # Hold repair may use the kit's delay cells, which the platform's list of
 # barred cells (*xp*) would otherwise keep from it
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]

@@ -28,7 +28,7 @@ run_signoff() {
 }
 
 for level in ${CI_LEVELS:-plr_slice plr_top}; do
-    step "function_$level" run_signoff run -j "${CI_JOBS:-8}" "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "build/ci/signoff_$level"
+    step "function_$level" run_signoff run -j "${CI_JOBS:-8}" "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out "build/ci/signoff_$level"
 done
 
 step checks_selftest make checks-selftest

@@ -114,3 +114,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are swapped in and stitched by the flow's own script after synthesis"
+
+# The index entry's attribute bits [15:4] carry nothing that the raster pipe
+# takes, which receives bits [3:0] only (interface specification, index entry)
+[[allow]]
+what = "unread_input"
+names = ["irsp_data[52]", "irsp_data[53]", "irsp_data[54]", "irsp_data[55]", "irsp_data[56]", "irsp_data[57]",
+         "irsp_data[58]", "irsp_data[59]", "irsp_data[60]", "irsp_data[61]", "irsp_data[62]", "irsp_data[63]"]
+reason = "attribute bits [15:4] of the index entry are not used by the slice; the raster pipe takes bits [3:0]"

@@ -24,8 +24,11 @@ foreach slice [macros_of plr_slice] {
 # SRAM faces the back of the second across a narrower one.
 lassign [master_size fakeram_256x64] data_width data_height
 lassign [master_size fakeram7_64x28] tag_width tag_height
+# Both channels leave 6 um between the 2 um halos, more than the M5 strap
+# pitch of 5.4 um plus a strap pair, so that a VDD and a VSS strap always
+# cross a channel and join the rails of its short rows
 set data_channel 10.0
-set tag_channel 8.0
+set tag_channel 10.0
 set bank_width [expr { 2 * $data_width + $data_channel + $tag_channel + $tag_width }]
 set data [macros_of fakeram_256x64]
 set tags [macros_of fakeram7_64x28]
