@@ -62,7 +62,7 @@ PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
   cts-slice route-slice final-slice cts-top route-top final-top abstract-top \
   handoff signoff bumps clean
 
-all: place-top
+all: handoff
 
 # Slice
 
