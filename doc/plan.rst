@@ -652,6 +652,28 @@ grows when it is swapped for its scan twin, and it rounds the die up to whole
 row pairs and site steps. The die that the flow draws is therefore somewhat
 larger than this figure.
 
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit 1774f65, after the slice's first clock tree
+called for the lookup's plain enables. The routed slice of that netlist
+(run record Slice routing and first sign-off) has 5,919.4 µm² of standard
+cells, which include the clock tree, 125 hold buffers and repair, and
+115.9 µm² of taps, next to 6,835.1 µm² of macros. At 52% utilization and
+3:2 that gives::
+
+   core   = (5,919.4 + 115.9 + 6,835.1) / 0.52 = 24,750.8 µm²
+   width  = sqrt(1.5 x 24,750.8) = 192.68 µm
+   height = 192.68 / 1.5 = 128.45 µm
+
+Rounded up to whole sites (0.054 µm) and row pairs (0.54 µm) the core is
+192.726 x 128.52 µm (24,769 µm²), and with the 0.54 µm margin on each side
+the die is 193.806 x 129.60 µm, or 25,117 µm². The slice that was routed has
+a die of 194.4 x 129.6 µm (25,194 µm²) and a utilization of 51.8%, because its
+outline was drawn from the synthesized netlist with the 20% growth of
+`Slice size`_. Repair on the routed database will add cells, so the
+outline should be held as a goal with that in mind.
+
 Slice placement
 ---------------
 

@@ -119,3 +119,58 @@ Records of the runs are beside this file.
      - 
      - 22 of 24 seeds, then 24 of 24
      - index_fill_livelock.rst
+   * - clock tree, gated lookup stages
+     - slice
+     - ad54c1e
+     - clock tree
+     - -58.7
+     - -2,535
+     - +5.4 ps, 2,686 hold buffers
+     - not run
+     - not run
+     - 58 clock gates
+     - slice_clock_tree.rst
+   * - clock tree, plain lookup enables
+     - slice
+     - 1774f65 (RTL), before the tap fix
+     - clock tree
+     - -50.4
+     - -1,308
+     - -10.8 ps, 34 hold buffers
+     - not run
+     - not run
+     - 53 clock gates
+     - slice_clock_tree.rst
+   * - clock tree, new taps and grant budget
+     - slice
+     - 1774f65
+     - clock tree
+     - -7.4
+     - -7.4
+     - +1.8 ps, 125 hold buffers
+     - not run
+     - not run
+     - 53 clock gates
+     - slice_clock_tree.rst
+   * - routing and first sign-off
+     - slice
+     - 1774f65 (RTL), bbcc2c1 (flow)
+     - GDS, sign-off (SIGNOFF FAIL, 22 passed)
+     - -57.9
+     - -5,303
+     - -39.0 ps at FF
+     - 0
+     - 0
+     - 51.8% utilization, 5,919 um2 of cells
+     - slice_routing.rst
+   * - top trial on treed slice views
+     - top
+     - 1774f65
+     - global route
+     - -422.2
+     - -151,406
+     - -1,116.8 ps
+     - 0
+     - not run
+     - 111,590 um2 with macros
+     - top_trial.rst
