@@ -7,10 +7,10 @@ import klayout.lay as lay
 
 gds, out, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
-# ASAP7 GDS layers: M1 to M9, and the cell boundary
-metals = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
-colors = {"M1": 0x3050a0, "M2": 0x3c8dd0, "M3": 0x40b0a0, "M4": 0x70c050, "M5": 0xd0c040,
-          "M6": 0xe08030, "M7": 0xd04040, "M8": 0xa050c0, "M9": 0x707070}
+# ASAP7 GDS layers M2 to M6, where the signals run. M1 is mostly inside
+# the cells, and the supply straps on M7 to M9 would cover everything.
+metals = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60}
+colors = {"M2": 0x3c8dd0, "M3": 0x40b0a0, "M4": 0x70c050, "M5": 0xd0c040, "M6": 0xe08030}
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

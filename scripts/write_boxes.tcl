@@ -8,7 +8,7 @@ puts $out "die [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set kind [expr {[$master isBlock] ? "macro" : ([$master isCore] ? "cell" : "other")}]
-  if {[string match *TAPCELL* [$master getName]] || [string match *FILLER* [$master getName]]} {
+  if {[regexp {TAPCELL|FILLER|DECAP} [$master getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -93,3 +93,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are swapped in and stitched by the flow's own script after synthesis"
+
+# AXI4-Lite responses are OKAY (00) or SLVERR (10) only, so bit 0 of each is
+# always 0 (interface specification, section Registers)
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only and never EXOKAY, so bit 0 of both responses is always 0"
