@@ -165,7 +165,9 @@ placement or routing exists yet.
        pad, and the 3% is split as 0.5% in the slice and 2.5% at the top.
      - * the sign-off command's ``ir`` check at each level
        * the project's sum of both levels' drops for each rail
-     - planned, no layout yet
+     - failed in the first routed pass: the slice drops 1.13% on VDD and the
+       top 6.49%, worst over the slices (run record Top routing and first
+       sign-off)
    * - R8
      - The spine cannot carry the east-west buses past the index banks. In a
        50 µm spine the 42 µm SRAMs block M1 to M4 and leave about 166 M4 tracks
@@ -176,7 +178,9 @@ placement or routing exists yet.
        which also passes over the SRAMs.
      - the top's global route with no overflow, with its congestion map in the
        run record
-     - planned, no layout yet
+     - passed: no overflow on any layer, 11.9% of the M2 to M7 resources used
+       (run records Top trial on the treed slice and Top routing and first
+       sign-off)
    * - R9
      - Hold repair at the SRAM inputs is missing from the cell count and the
        slice size. The inputs need 55 ps of hold against under 30 ps of flop
@@ -189,7 +193,10 @@ placement or routing exists yet.
        after routing and its utilization, against the 20% growth for taps,
        clock tree, hold and repair that the slice's sizing allows over the
        first synthesis
-     - planned, no routed slice yet
+     - the routed slice needed 125 hold buffers and is 51.8% utilized, but its
+       SRAMs are clocked up to 116 ps late rather than 40 ps early, and it
+       misses hold by 39 ps at FF with no repair after routing (run record
+       Slice routing and first sign-off)
    * - R10
      - The cell ceiling at twice the estimate lets a slice of up to 52,000
        cells pass, twice the size that the floorplan was drawn for.

@@ -1103,11 +1103,11 @@ simulation. The four design runs of the vertex cache's Murphi models pass, and
 each seeded fault gives its counterexample (see Vertex cache model checking,
 sections Results and Seeded faults and bench tests). The sign-off command's
 mutant check passes its bars at both levels since the bench was extended for
-the survivors of its first draw (commit 00ef149). Both levels are synthesized,
-scanned and placed (see the run records): the slice at -44.8 ps of setup slack
-at SS and the top at +31.9 ps. No clock tree, routing, flat timing or IR run
-exists yet. The table says where each main figure
-comes from.
+the survivors of its first draw (commit 00ef149). Both levels have been taken to GDS
+once and signed off with every check of the sign-off command (run records
+Slice routing and first sign-off and Top routing and first sign-off). Neither
+is signed off yet: the misses, with their figures, are in ``signoff/pending``.
+The table says where each main figure comes from.
 
 .. list-table::
    :header-rows: 1
@@ -1147,6 +1147,12 @@ comes from.
    * - track counts
      - 791 on M4, 1,250 on M6
      - the kit's technology LEF and the spine height of the plan
-   * - worst slacks, IR drop, SLVT share, hold buffer count
-     - none
-     - not yet measured
+   * - worst setup and hold slack
+     - slice -57.9 and -39.0 ps, top -452.8 and -786.3 ps
+     - the sign-off runs of both levels, routed, with extraction
+   * - static IR drop
+     - slice 1.13%, top 6.49% (VDD)
+     - the sign-off runs of both levels, estimate (typical-only SRAM power)
+   * - hold buffers, utilization
+     - 125 in the slice, 51.8%
+     - the slice's flow after the tree, and the project's utilization check

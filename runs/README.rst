@@ -174,3 +174,25 @@ Records of the runs are beside this file.
      - not run
      - 111,590 um2 with macros
      - top_trial.rst
+   * - routing and first sign-off
+     - top
+     - 1774f65 (RTL), d744ce3 (flow)
+     - GDS of the assembled block, sign-off (SIGNOFF FAIL, 21 passed)
+     - -452.8
+     - -176,700
+     - -786.3 ps at SS
+     - 0
+     - 0
+     - 40,696 own cells routed, 181,260 um2 die
+     - top_routing.rst
+   * - flat timing of the block
+     - block
+     - the two routed levels above
+     - flat timing, both modes, SS and FF
+     - -589.9
+     - -305,957
+     - -933.5 ps at SS
+     - 
+     - 
+     - 197,440 cells
+     - top_routing.rst

@@ -15,3 +15,20 @@ plr_slice,setup_slack_ns,-0.057863
 plr_slice,synth_cells,32133
 plr_slice,timed_endpoints,32986
 plr_slice,wire_length_um,409414
+plr_top,bench_cycles,4614
+plr_top,bench_peak_tri_per_cycle,4
+plr_top,bench_peak_window_end_ns,3316.88
+plr_top,bench_peak_window_start_ns,1441.88
+plr_top,cell_area_um2,5708.49
+plr_top,core_area_um2,180127
+plr_top,die_area_um2,181257
+plr_top,excepted_endpoints,16
+plr_top,exceptions,8
+plr_top,hold_slack_ns,-0.786332
+plr_top,max_delays_ns,0.9375
+plr_top,period_ns,0.9375
+plr_top,power_mw,424.583
+plr_top,setup_slack_ns,-0.452764
+plr_top,synth_cells,22624
+plr_top,timed_endpoints,35307
+plr_top,wire_length_um,762045
