@@ -3,6 +3,8 @@
 import sys
 from pathlib import Path
 
+from check_verdict import run, verdict
+
 SESSIONS = [("slice", "SS"), ("slice", "FF"), ("flat", "SS"), ("flat", "FF")]
 PLANNED_LEAD_PS = 40
 
@@ -82,21 +84,8 @@ def main():
         if (scope, corner) not in memories and (folder / f"{scope}_{corner}.tsv").exists():
             failures.append(f"{scope} {corner}: no memory clock pins")
 
-    for failure in failures[:30]:
-        print(f"FAIL: {failure}")
-    if len(failures) > 30:
-        print(f"FAIL: and {len(failures) - 30} more")
-    if failures:
-        print(f"FAIL clock report: {len(failures)} item{'s' * (len(failures) != 1)} failed")
-        return 1
-    print("PASS clock report")
-    return 0
+    return verdict("clock report", failures, shown=30)
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:
-        print(f"FAIL: {type(error).__name__}: {error}")
-        print("FAIL clock report: the check stopped")
-        sys.exit(1)
+    run(main, "clock report")

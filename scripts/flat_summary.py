@@ -4,6 +4,8 @@ import json
 import sys
 from pathlib import Path
 
+from check_verdict import run, verdict
+
 SESSIONS = ["func_SS", "func_FF", "shift_SS", "shift_FF"]
 JUDGED = {
     "setup": ["func_SS", "shift_SS"],
@@ -149,19 +151,8 @@ def main():
         elif int(count):
             print(f"{name}: {count} loaded drivers have no parasitics (placement estimate, not judged)")
 
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    if failures:
-        print(f"FAIL flat timing: {len(failures)} item{'s' * (len(failures) != 1)} failed")
-        return 1
-    print("PASS flat timing")
-    return 0
+    return verdict("flat timing", failures)
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:
-        print(f"FAIL: {type(error).__name__}: {error}")
-        print("FAIL flat timing: the check stopped")
-        sys.exit(1)
+    run(main, "flat timing")

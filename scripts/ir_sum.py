@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_verdict import run, verdict
+
 BLOCK_LIMIT_PCT = 3.0
 
 # Item drop/NET of the sign-off command's ir check, as "0.42 % (at most 0.5), 2.94 mV at INSTANCE (X, Y)"
@@ -81,19 +83,8 @@ def main():
             for rail, (_, _, where) in sorted(rails.items()):
                 print(f"  worst {rail} point of {name}: {where}")
 
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    if failures:
-        print(f"FAIL IR sum: {len(failures)} item{'s' * (len(failures) != 1)} failed")
-        return 1
-    print("PASS IR sum")
-    return 0
+    return verdict("IR sum", failures)
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:
-        print(f"FAIL: {type(error).__name__}: {error}")
-        print("FAIL IR sum: the check stopped")
-        sys.exit(1)
+    run(main, "IR sum")

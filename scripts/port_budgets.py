@@ -5,6 +5,8 @@ import sys
 import tkinter
 from pathlib import Path
 
+from check_verdict import run, verdict
+
 # The SDC runs in a Tcl interpreter that knows only what a budget needs, so
 # any other command, such as an exception on a port, stops the check
 SDC_STUBS = r"""
@@ -221,19 +223,8 @@ def main():
         _, share, budget, port = worst[key]
         failures.append(f"{instance} {group} {'setup' if side == 'max' else 'hold'} at {corner}: {len(names)} port{'s' * (len(names) != 1)} "
                         f"{'over' if side == 'max' else 'under'} the budget of {budget:g} ps, worst {port} at {share:.1f} ps")
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    if failures:
-        print(f"FAIL port budgets: {len(failures)} item{'s' * (len(failures) != 1)} failed")
-        return 1
-    print("PASS port budgets")
-    return 0
+    return verdict("port budgets", failures)
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:
-        print(f"FAIL: {type(error).__name__}: {error}")
-        print("FAIL port budgets: the check stopped")
-        sys.exit(1)
+    run(main, "port budgets")

@@ -5,6 +5,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from check_verdict import run, verdict
+
 SLVT_LIMIT_PCT = 35.0
 FLAVORS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 
@@ -117,19 +119,8 @@ def main():
     print(f"(block: the top's own cells and {copies} slices; left out: fillers, taps and decaps; "
           f"macros are not counted as cells; limit {SLVT_LIMIT_PCT:g}% SLVT at each level and for the block)")
 
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    if failures:
-        print(f"FAIL SLVT share: {len(failures)} item{'s' * (len(failures) != 1)} failed")
-        return 1
-    print("PASS SLVT share")
-    return 0
+    return verdict("SLVT share", failures)
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:
-        print(f"FAIL: {type(error).__name__}: {error}")
-        print("FAIL SLVT share: the check stopped")
-        sys.exit(1)
+    run(main, "SLVT share")
