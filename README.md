@@ -53,7 +53,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make -C tests/latency` | the fill, index and feedthrough latencies over 24 seeds, and the four-state reset simulation in Icarus |
 | `make pictures` | the layout pictures in `doc/images` |
 
-A full build on 8 threads takes about two and a half hours, most of it in detailed routing (76 minutes for the slice).
+A full build of both levels to GDS took about three hours on 8 to 10 threads in this session, most of it in detailed routing (76 minutes for the slice, 44 for the top), and the two sign-off runs another hour. `make signoff` has not yet been run end to end from a clean checkout.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module and, for `make model`, rumur. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed.
 
