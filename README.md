@@ -42,7 +42,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, about 30 minutes |
+| `make ci` | the landing checks, about 21 minutes |
 | `make model` | the Murphi models of the vertex cache (needs the Debian package `rumur`) |
 | `make place-slice`, `make place-top` | synthesis, scan, floorplan, power grid and global placement of each level |
 | `make final-slice`, `make final-top` | clock tree, routing, fill and GDS; the top's GDS is the assembled block |
