@@ -77,8 +77,8 @@ ended when they started) give:
    SCAN PASS (8 chains of 4,383 to 4,388 flops through slices 0 to 3)
 
 The routed block has 197,440 cells without fillers, taps and decaps: 39,186
-in each slice and 40,696 of the top's own, against about 118,000 in the
-statement of work. The top grew from 22,624 cells at synthesis, mostly by
+in each slice and 40,696 of the top's own, against the specification's estimate
+of about 118,000. The top grew from 22,624 cells at synthesis, mostly by
 buffers on its long spine wires (5,076 in placement's repair) and port
 buffers (2,704).
 

@@ -14,7 +14,7 @@ Each figure names the run that made it. Routed figures are the sign-off command'
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -57.9 ps (264 endpoints), hold -39.0 ps at FF | slice sign-off, bbcc2c1 flow |
+| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -57.9 ps (264 endpoints), hold -39.0 ps at FF | slice sign-off, RTL 1774f65, flow of bbcc2c1 before its scan enable repair |
 | main clock, top | as above | setup -452.8 ps (1,696 endpoints), hold -786.3 ps at SS | top sign-off, d744ce3 flow |
 | flat timing across both levels | met in both modes at SS and FF | setup -589.9 ps at func SS, hold -933.5 ps at SS and -560.5 ps at FF | `make flat-timing`, d744ce3 flow, top parasitics from the flow's extraction |
 | slice port budgets in four places | met | 49 budget items missed, for example `ireq_ready` at 1,105.6 ps against 640 ps | `make port-budgets`, d744ce3 flow, top parasitics from the flow's extraction |
@@ -34,7 +34,7 @@ Each figure names the run that made it. Routed figures are the sign-off command'
 | coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | both sign-off runs |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow and the sign-off routing check | both sign-off runs |
 
-The block has far more cells after routing than the statement of work's 118,000: the top's own logic grows from 22,624 cells at synthesis to 40,696, mostly buffers on its long spine wires and at its ports, and each slice from 32,133 to 39,186. The run records in `runs/` give the causes behind these figures, and `runs/README.rst` holds the table of runs.
+The block has far more cells after routing than the specification's estimate of about 118,000: the top's own logic grows from 22,624 cells at synthesis to 40,696, mostly buffers on its long spine wires and at its ports, and each slice from 32,133 to 39,186. The run records in `runs/` give the causes behind these figures, and `runs/README.rst` holds the table of runs.
 
 ## Building and testing
 
