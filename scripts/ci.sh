@@ -33,6 +33,8 @@ done
 
 step checks_selftest make checks-selftest
 step scan_selftest make scan-shift-selftest
+# Three seeds keep the step short, and make signoff runs all 24
+step latency make --no-print-directory -C tests/latency latency fillwait SEEDS="1 2 3"
 step place_slice make place-slice
 step floorplan_check make check-floorplan
 step early_plr_slice run_signoff run -j "${CI_JOBS:-8}" signoff/plr_slice.toml --early build/plr_slice/3_place.odb --out build/ci/early_plr_slice

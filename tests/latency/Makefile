@@ -1,6 +1,6 @@
 # Latency bench on Verilator and four-state reset bench on Icarus, both on plr_top
 #
-# make -C tests/latency latency | fourstate | selftest
+# make -C tests/latency latency | fillwait | fourstate | selftest
 
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/latency
@@ -10,6 +10,9 @@ HERE := $(ROOT)/tests/latency
 # slices keep its bank busy in every cycle
 SEEDS ?= $(shell seq 1 24)
 
+# The fill-wait run is directed, so one seed covers it
+FILL_WAIT_SEEDS ?= 1
+
 RTL ?= $(wildcard $(ROOT)/rtl/plr_*.sv)
 MACROS := $(wildcard $(ROOT)/macros/*.sv)
 CELLS := $(ROOT)/tb/cells/ICGx1_ASAP7_75t_L.sv
@@ -18,9 +21,9 @@ AGENTS := $(ROOT)/model/plr_model_pkg.sv $(addprefix $(ROOT)/tb/, plr_log_pkg.sv
 
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
 
-.PHONY: all latency latency-build fourstate selftest latency-selftest fourstate-selftest clean
+.PHONY: all latency latency-build fillwait fourstate selftest latency-selftest fourstate-selftest clean
 
-all: latency fourstate
+all: latency fillwait fourstate
 
 # Bench built in $(1) with the Verilator options $(2)
 define latency_build
@@ -44,11 +47,17 @@ latency: latency-build
 	  { $(call latency_run,$(BUILD)/latency,+seed=$$seed,seed$$seed); } || failed="$$failed $$seed"; done; \
 	  test -z "$$failed" || { echo "latency: failed with seed$$failed"; exit 1; }
 
+fillwait: latency-build
+	@failed=""; for seed in $(FILL_WAIT_SEEDS); do echo "fillwait: seed $$seed"; \
+	  { $(call latency_run,$(BUILD)/latency,+seed=$$seed +fill_wait,fill_wait$$seed); } || failed="$$failed $$seed"; done; \
+	  test -z "$$failed" || { echo "fillwait: failed with seed$$failed"; exit 1; }
+
 fourstate:
 	@$(HERE)/fourstate.sh $(BUILD)/fourstate "$(RTL)" "$(MACROS) $(CELLS)"
 
 # Each check must fail on a bad input: the latency bench expecting fills in n+3 or run without the
-# shared-row draw, and the four-state bench on a copy of the RTL whose write response flag lost its reset
+# shared-row draw, the fill-wait run with both wait bounds at 50, one cycle below the wait that it
+# reaches, and the four-state bench on a copy of the RTL whose write response flag lost its reset
 selftest: latency-selftest fourstate-selftest
 
 latency-selftest: latency-build
@@ -61,6 +70,14 @@ latency-selftest: latency-build
 	  echo "SELFTEST FAIL: the latency bench passed without the shared-row draw"; exit 1; fi
 	@grep '^CASE.*_one_row.* 0$$\|^ERROR\|^LATENCY' $(BUILD)/latency/no_shared_row.log
 	@echo "SELFTEST PASS: the latency bench failed without the shared-row draw"
+	$(call latency_build,$(BUILD)/latency_wait50,-GLONE_WAIT_BOUND=50 -GFILL_WAIT_BOUND=50)
+	@if { $(call latency_run,$(BUILD)/latency_wait50,+seed=1 +fill_wait,run); } > /dev/null; then \
+	  echo "SELFTEST FAIL: the fill-wait run passed with its wait bounds at 50"; exit 1; fi
+	@for text in 'with one request on the line, over 50$$' 'after its second beat, over 50$$'; do \
+	  grep -q "^ERROR.*$$text" $(BUILD)/latency_wait50/run.log || \
+	  { echo "SELFTEST FAIL: the fill-wait run failed, but not on the bound of its line '$$text'"; exit 1; }; done
+	@grep -m 3 '^ERROR' $(BUILD)/latency_wait50/run.log; grep '^LATENCY' $(BUILD)/latency_wait50/run.log
+	@echo "SELFTEST PASS: the fill-wait run failed with its wait bounds at 50"
 
 fourstate-selftest:
 	rm -rf $(BUILD)/lost_reset

@@ -6,7 +6,10 @@ module plr_latency_tb #(
   parameter int WAIT_BOUND = 3,
   parameter int ROUND_TRIP_BOUND = 7,
   parameter int FT_CYCLES = 4,
-  parameter int FT_BOUND = 7
+  parameter int FT_BOUND = 7,
+  parameter int FILL_WAIT_BOUND = 303,
+  parameter int LONE_WAIT_BOUND = 51,
+  parameter int LONE_SPACING = 13
 );
 
   import plr_model_pkg::*;
@@ -249,7 +252,7 @@ module plr_latency_tb #(
     .ft_out_data  (ft_out_data)
   );
 
-  // Probes on the slices' ports and the index banks' fill inputs
+  // Probes on the slices' ports and the index banks
   logic [3:0]   fill_valid;
   logic [4:0]   fill_tag [4];
   logic [255:0] fill_data [4];
@@ -263,6 +266,10 @@ module plr_latency_tb #(
   logic [3:0]   bank_fill_valid;
   logic [3:0]   bank_fill_half;
   logic [255:0] bank_fill_data [4];
+  logic [3:0]   bank_fill_start;
+  logic [3:0]   bank_idle;
+  logic [3:0]   bank_read;
+  logic [5:0]   bank_fill_set [4];
 
 `define PROBE_SLICE(k) \
   assign fill_valid[k] = dut.u_slice``k.fill_valid; \
@@ -277,7 +284,11 @@ module plr_latency_tb #(
   assign irsp_retry[k] = dut.u_slice``k.irsp_retry; \
   assign bank_fill_valid[k] = dut.g_bank[k].u_bank.fill_valid; \
   assign bank_fill_half[k] = dut.g_bank[k].u_bank.fill_half; \
-  assign bank_fill_data[k] = dut.g_bank[k].u_bank.fill_data;
+  assign bank_fill_data[k] = dut.g_bank[k].u_bank.fill_data; \
+  assign bank_fill_start[k] = dut.g_bank[k].u_bank.fill_start; \
+  assign bank_idle[k] = dut.g_bank[k].u_bank.idle; \
+  assign bank_read[k] = dut.g_bank[k].u_bank.read; \
+  assign bank_fill_set[k] = dut.g_bank[k].u_bank.fill_set;
 
   `PROBE_SLICE(0)
   `PROBE_SLICE(1)
@@ -645,6 +656,96 @@ module plr_latency_tb #(
     end
   end
 
+  // Index line fills, from the line's second beat at the bank to the row write that carries the tag. A fill of
+  // lone_set in lone_bank is the directed case, for which the bank must be read in every cycle of the fill and
+  // only one slice may ask for the set.
+
+  bit         fill_open [4];
+  int         fill_beats [4];
+  longint     fill_landed [4];
+  bit         fill_busy [4];
+  logic [3:0] fill_askers [4];
+  longint     set_grants [4][$];
+  logic       idle_before [4];
+  range_t     fill_wait_range;
+  range_t     lone_wait_range;
+  range_t     lone_spacing_range;
+  int         lone_bank = -1;
+  int         lone_set = -1;
+  int         lone_fills = 0;
+  int         lone_label = 0;
+
+  always @(posedge sample_tick) begin
+    if (monitoring) begin
+      for (int b = 0; b < 4; b++) begin
+        if (fill_open[b] && bank_idle[b] && !idle_before[b]) begin
+          longint wait_cycles;
+          fill_open[b] = 1'b0;
+          wait_cycles = cycle - 1 - fill_landed[b];
+          if (fill_beats[b] != 2) begin
+            fault($sformatf("fill wait: bank %0d set %0d ended in cycle %0d after %0d beats", b, bank_fill_set[b], cycle - 1,
+                            fill_beats[b]));
+          end else begin
+            measure(fill_wait_range, wait_cycles);
+            if (wait_cycles > FILL_WAIT_BOUND) begin
+              fault($sformatf("fill wait: bank %0d set %0d wrote its tag %0d cycles after its second beat, over %0d", b,
+                              bank_fill_set[b], wait_cycles, FILL_WAIT_BOUND));
+            end
+            if (b == lone_bank && int'(bank_fill_set[b]) == lone_set) begin
+              string spacing;
+              spacing = "";
+              for (int g = 1; g < set_grants[b].size(); g++) begin
+                longint gap;
+                gap = set_grants[b][g] - set_grants[b][g-1];
+                spacing = {spacing, $sformatf(" %0d", gap)};
+                measure(lone_spacing_range, gap);
+                if (fill_busy[b] && gap != LONE_SPACING) begin
+                  fault($sformatf("fill wait: draw %0d, the request on set %0d was granted %0d cycles after its last grant, not %0d",
+                                  lone_label, lone_set, gap, LONE_SPACING));
+                end
+              end
+              $display("FILL draw %0d bank %0d: second beat in cycle %0d, tag in cycle %0d, wait %0d, bank read in every cycle %0d, grants apart%s",
+                       lone_label, b, fill_landed[b], cycle - 1, wait_cycles, fill_busy[b], spacing);
+              if (!fill_busy[b] || $countones(fill_askers[b]) != 1) begin
+                fault($sformatf("fill wait: draw %0d, the bank was not read in every cycle or more than one slice asked for the set",
+                                lone_label));
+              end else begin
+                lone_fills++;
+                measure(lone_wait_range, wait_cycles);
+                if (wait_cycles > LONE_WAIT_BOUND) begin
+                  fault($sformatf("fill wait: draw %0d, %0d cycles with one request on the line, over %0d", lone_label,
+                                  wait_cycles, LONE_WAIT_BOUND));
+                end
+              end
+            end
+          end
+        end else if (fill_open[b]) begin
+          if (bank_fill_valid[b]) begin
+            fill_beats[b]++;
+            if (fill_beats[b] == 2) begin
+              fill_landed[b] = cycle;
+            end
+          end
+          fill_busy[b] &= bank_read[b];
+          for (int s = 0; s < 4; s++) begin
+            if (ireq_valid[s] && ireq_ready[s] && bank_of(ireq_id[s]) == 2'(b) && ireq_id[s][10:5] == bank_fill_set[b]) begin
+              set_grants[b].push_back(cycle);
+              fill_askers[b][s] = 1'b1;
+            end
+          end
+        end
+        if (bank_fill_start[b]) begin
+          fill_open[b] = 1'b1;
+          fill_beats[b] = 0;
+          fill_busy[b] = 1'b1;
+          fill_askers[b] = '0;
+          set_grants[b].delete();
+        end
+        idle_before[b] = bank_idle[b];
+      end
+    end
+  end
+
   // Feedthrough at the top's ports
 
   typedef struct {
@@ -696,8 +797,10 @@ module plr_latency_tb #(
   end
 
   // Watchdog
+  longint cycle_limit = 100000;
+
   always @(posedge post_tick) begin
-    if (cycle > 100000) begin
+    if (cycle > cycle_limit) begin
       fault($sformatf("watchdog: still running after %0d cycles", cycle));
       $display("LATENCY FAIL");
       $finish;
@@ -865,6 +968,83 @@ module plr_latency_tb #(
     finish_draw("mixed draw");
   endtask
 
+  // Entries of the IDs first to first+count-1 over sixteen vertices of the slice, one vertex bank for each index
+  // of a triangle, so that the slice's vertex cache keeps up once it holds them
+  function automatic void small_entries(draw_t draw, int slice, logic [15:0] first, int count);
+    for (int p = 0; p < count; p++) begin
+      logic [15:0] index [3];
+      int turn;
+      turn = random.below(4);
+      for (int j = 0; j < 3; j++) begin
+        index[j] = 16'(((slice + 1) << 12) | (random.below(4) << 2) | ((turn + j) % 4));
+      end
+      scene.put_entry(draw, first + 16'(p), index[0], index[1], index[2]);
+    end
+  endfunction
+
+  // Fill wait. Every slice but the waiting one reads the eight IDs of its own line in the bank over and over, each
+  // in its own set, so the bank is read in every cycle. The waiting slice first runs through hits in the next bank
+  // and then asks for one ID of a line in set 40 that the bank does not hold. The fabric returns both beats of that
+  // line hold cycles after their requests.
+  task automatic fill_wait_draw(int bank, int waiting, int hold, int label);
+    draw_t draw;
+    logic [15:0] target;
+    logic [39:0] line;
+    draw = scene.bases(4);
+    target = prim_id(2, 40, bank, 5);
+    for (int k = 0; k < 4; k++) begin
+      logic [63:0] words [$];
+      logic [15:0] first;
+      words.delete();
+      if (k == waiting) begin
+        first = prim_id(1, 8, (bank + 1) % 4, 0);
+        for (int w = 0; w < 24; w++) begin
+          words.push_back(scene.range_word(first, 8));
+        end
+        words.push_back(scene.range_word(target, 1));
+        small_entries(draw, k, first, 8);
+        small_entries(draw, k, target, 1);
+      end else begin
+        first = prim_id(1, 8 * k, bank, 0);
+        for (int w = 0; w < 64; w++) begin
+          words.push_back(scene.range_word(first, 8));
+        end
+        small_entries(draw, k, first, 8);
+      end
+      scene.put_tile(draw, k, scene.put_list(words), words.size());
+    end
+
+    line = draw.index_base + {21'd0, target[15:3], 6'd0};
+    u_fabric.hold[line[39:5]] = hold;
+    u_fabric.hold[line[39:5] + 35'd1] = hold;
+    lone_bank = bank;
+    lone_set = 40;
+    lone_label = label;
+    start_draw(draw);
+    finish_draw($sformatf("fill-wait draw %0d", label));
+    lone_bank = -1;
+    lone_set = -1;
+    u_fabric.hold.delete();
+  endtask
+
+  // The held beats return one cycle later from draw to draw, so the line lands in every phase of the waiting
+  // request's retries. Each round takes another bank and another waiting slice.
+  localparam int WAIT_PHASES = 16;
+  localparam int WAIT_DRAWS = 4 * WAIT_PHASES;
+
+  task automatic test_fill_wait();
+    u_fabric.latency_low = 8;
+    u_fabric.latency_high = 8;
+    u_fabric.ready_percent = 100;
+    u_fabric.burst_percent = 0;
+    u_fabric.tail_percent = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int phase = 0; phase < WAIT_PHASES; phase++) begin
+        fill_wait_draw(round, 3 - round, 20 + phase, WAIT_PHASES * round + phase);
+      end
+    end
+  endtask
+
   function automatic bit occurred(string name, int count);
     $display("CASE %s %0d", name, count);
     return count > 0;
@@ -874,6 +1054,7 @@ module plr_latency_tb #(
     logic [63:0] base_seed;
     bit idle;
     bit all_seen;
+    bit fill_wait;
     void'($value$plusargs("seed=%d", seed));
     base_seed = mix64(64'(seed) ^ 64'h504C_5200_4C41_5400);
     plr_log::most = 1000000;
@@ -902,14 +1083,20 @@ module plr_latency_tb #(
     monitoring = 1'b1;
     wait_status(STATUS_IDLE, 400, "power-on", idle);
 
-    test_rows();
-    u_ft.out_percent = 60;
-    if (!$test$plusargs("no_shared_row")) begin
-      test_shared_row();
+    fill_wait = $test$plusargs("fill_wait");
+    if (fill_wait) begin
+      cycle_limit = cycle + WAIT_DRAWS * 4000;
+      test_fill_wait();
+    end else begin
+      test_rows();
+      u_ft.out_percent = 60;
+      if (!$test$plusargs("no_shared_row")) begin
+        test_shared_row();
+      end
+      u_ft.in_percent = 50;
+      u_ft.out_percent = 100;
+      test_random_draws();
     end
-    u_ft.in_percent = 50;
-    u_ft.out_percent = 100;
-    test_random_draws();
 
     // Drain the feedthrough
     u_ft.in_percent = 0;
@@ -922,6 +1109,10 @@ module plr_latency_tb #(
     $display(show("fill", fill_range, FILL_BOUND));
     $display(show("index", round_trip_range, ROUND_TRIP_BOUND));
     $display(show("feedthrough", ft_range, FT_BOUND));
+    $display(show("fill_wait", fill_wait_range, FILL_WAIT_BOUND));
+    if (fill_wait) begin
+      $display(show("fill_wait_one_request", lone_wait_range, LONE_WAIT_BOUND));
+    end
     for (int k = 0; k < 4; k++) begin
       $display("DETAIL fill slice %0d: %0d returns, min %0d max %0d", k, fill_at[k].count, fill_at[k].low, fill_at[k].high);
     end
@@ -937,15 +1128,25 @@ module plr_latency_tb #(
              ft_stalled_range.count, ft_stalled_range.low, ft_stalled_range.high);
     $display("DETAIL index grants checked against the banks' rule in every cycle, %0d mismatches; %0d cycles with 2 or 3 slices on one row",
              grant_mismatches, row_partly_shared);
+    $display("DETAIL fill wait: %0d index line fills, min %0d max %0d, bound %0d", fill_wait_range.count, fill_wait_range.low,
+             fill_wait_range.high, FILL_WAIT_BOUND);
 
     // Every case must have occurred
     all_seen = 1'b1;
-    all_seen &= occurred("four_slices_one_bank_different_rows", rows_met);
-    all_seen &= occurred("four_slices_one_bank_different_rows_fill_pending", rows_met_fill);
-    all_seen &= occurred("four_slices_one_bank_one_row", row_shared);
-    all_seen &= occurred("four_slices_one_bank_one_row_fill_pending", row_shared_fill);
-    all_seen &= occurred("index_hit_fill_pending", hits_during_fill);
-    all_seen &= occurred("feedthrough_back_pressure", ft_stalled_range.count);
+    if (fill_wait) begin
+      $display("DETAIL fill wait with one request on the line and the bank read in every cycle: %0d of %0d draws, grants of the set %0d to %0d cycles apart",
+               lone_fills, WAIT_DRAWS, lone_spacing_range.low, lone_spacing_range.high);
+      all_seen &= occurred("fill_wait_one_request_bank_busy", lone_fills);
+      all_seen &= occurred("fill_wait_one_request_at_bound", (lone_wait_range.high == LONE_WAIT_BOUND) ? 1 : 0);
+      all_seen &= lone_fills == WAIT_DRAWS;
+    end else begin
+      all_seen &= occurred("four_slices_one_bank_different_rows", rows_met);
+      all_seen &= occurred("four_slices_one_bank_different_rows_fill_pending", rows_met_fill);
+      all_seen &= occurred("four_slices_one_bank_one_row", row_shared);
+      all_seen &= occurred("four_slices_one_bank_one_row_fill_pending", row_shared_fill);
+      all_seen &= occurred("index_hit_fill_pending", hits_during_fill);
+      all_seen &= occurred("feedthrough_back_pressure", ft_stalled_range.count);
+    end
     for (int k = 0; k < 8; k++) begin
       all_seen &= fill_at[k].count > 0;
     end
