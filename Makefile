@@ -96,9 +96,20 @@ route-slice: cts-slice
 	$(RUN_STAGE) $(SLICE_DIR)/5_route.odb "$(SLICE_ORFS) do-route" \
 	  $(SLICE_DIR)/4_cts.odb.key flow/closure.mk
 
-final-slice: route-slice
-	$(RUN_STAGE) $(SLICE_DIR)/6_final.gds "$(SLICE_ORFS) do-finish do-gds" \
-	  $(SLICE_DIR)/5_route.odb.key flow/closure.mk
+# ECO on the routed slice, into a folder of its own from which the slice
+# is finished; the final views are then copied up beside the other stages
+FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+eco-slice: route-slice
+	$(RUN_STAGE) $(SLICE_DIR)/eco/5_route.odb \
+	  "$(SLICE_ORFS) PLR_ECO_DIR=$(abspath $(SLICE_DIR))/eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run" \
+	  $(SLICE_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(SLICE_SDC)
+
+final-slice: eco-slice
+	$(RUN_STAGE) $(SLICE_DIR)/6_final.gds \
+	  "$(SLICE_ORFS) RESULTS_DIR=$(abspath $(SLICE_DIR))/eco do-finish do-gds && \
+	   cd $(SLICE_DIR)/eco && cp $(FINAL_FILES) .." \
+	  $(SLICE_DIR)/eco/5_route.odb.key flow/closure.mk
 
 # Views of the routed slice for the top, one corner a session, since a
 # session with several corners writes the slow clock-to-output into all.

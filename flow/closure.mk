@@ -8,6 +8,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(PLR_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(PLR_FLOW)/cts_finish.tcl
 
+# An SRAM's own clock buffer hangs two stages above its nearest leaf
+# buffer's input, which clocks it one stage, about 45 ps at SS, ahead of
+# its registers (design plan, Clocks)
+export PLR_SRAM_TAP_STAGES = 2
+
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read again
 # against the built tree, and not by the stage itself
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -47,10 +47,34 @@ foreach entry $buffers {
 }
 puts "cts_finish: [llength $buffers] tree buffers, [llength $leaves] leaves"
 
-# Each SRAM clock pin joins the input net of the leaf buffer nearest to it,
-# so that the SRAM is clocked one buffer stage, about 40 ps, ahead of the
-# registers around it. This gives its inputs hold margin that would
-# otherwise cost about five delay cells an input.
+# Each SRAM clock pin gets a buffer of its own, placed at the pin, whose
+# input joins the tree PLR_SRAM_TAP_STAGES buffers above the input of the
+# leaf buffer nearest to the pin. The SRAM is then clocked ahead of the
+# registers around it, which gives its inputs hold margin that would
+# otherwise cost about five delay cells an input. The buffer is a BUFx12,
+# since a BUFx4 took 57 ps at SS into the SRAM's 25 fF clock pin. Hung on the leaf input
+# nets themselves, the pins loaded one such net with 150 fF and were
+# clocked up to 116 ps late.
+proc plr_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc plr_input_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set tap_index 0
 foreach pin $::plr_sram_clock_pins {
   lassign $pin inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -67,11 +91,31 @@ foreach pin $::plr_sram_clock_pins {
       set best_distance $distance
     }
   }
-  set net [lindex $best 1]
+  # Up the tree from the leaf's input net by PLR_SRAM_TAP_STAGES buffers,
+  # stopping at the root
+  set tap_net [lindex $best 1]
+  for { set stage 0 } { $stage < $::env(PLR_SRAM_TAP_STAGES) } { incr stage } {
+    set parent [plr_driver $tap_net]
+    if { $parent eq "" || [plr_input_net $parent] eq "" } {
+      break
+    }
+    set tap_net [plr_input_net $parent]
+  }
+  set buffer [odb::dbInst_create $block $tap_master sram_clkbuf_$tap_index]
+  set net [odb::dbNet_create $block sram_clk_$tap_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts [format "cts_finish: %s/%s on %s, %.1f um from leaf %s" $inst_name $pin_name [$net getName] \
-    [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] [[lindex $best 0] getName]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr tap_index
+  puts [format "cts_finish: %s/%s buffered by %s on %s, nearest leaf %s %.1f um away" $inst_name $pin_name \
+    [$buffer getName] [$tap_net getName] [[lindex $best 0] getName] \
+    [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
 }
+# The new buffers take the supply of every other cell
+global_connect
 
 # The port budgets count from the built tree's mean register arrival, so
 # the committed SDC is read again now that the tree exists

@@ -34,3 +34,9 @@ macro_mw = { fakeram_256x64 = 2.0, fakeregfile_128x64 = 0.8, fakeregfile_64x64 =
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Slice outline at RTL freeze: 3:2 at 52% utilization of the frozen netlist,
+# core 192.726 x 128.52 um, die 193.806 x 129.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 25118

@@ -27,6 +27,11 @@ export PLR_UTILIZATION = 52
 export PLR_ASPECT = 1.5
 # Taps, clock tree, hold and repair buffers, in percent of the scan netlist's cell area
 export PLR_CELL_GROWTH = 20
+# The die derived at RTL freeze is 193.806 x 129.60 um (design plan, Outline
+# at RTL freeze). Its width is taken down to 193.680 um, a whole number of
+# the 0.432 um steps (8 sites, 9 M5 tracks) in which the outline is drawn,
+# for 25,101 um2.
+export PLR_DIE_SIZE = 193.680 129.600
 export PRE_FLOORPLAN_TCL = $(PLR_FLOW)/plr_slice/outline.tcl
 export POST_FLOORPLAN_TCL = $(PLR_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PLR_FLOW)/plr_slice/macros.tcl

@@ -39,6 +39,14 @@ set core_height [expr { (sqrt($linear * $linear + 4.0 * $aspect * $core_area) - 
 set die_height [expr { 0.54 * ceil(($core_height + 2 * $margin) / 0.54) }]
 set die_width [expr { 0.432 * round($aspect * $die_height / 0.432) }]
 
+# The outline derived at RTL freeze (design plan, Outline at RTL freeze) is
+# held fixed: PLR_DIE_SIZE gives the die, and the derivation above is only
+# reported against it
+if { [info exists ::env(PLR_DIE_SIZE)] && $::env(PLR_DIE_SIZE) ne "" } {
+  utl::report "Slice die from the netlist would be [format %.3f $die_width] x [format %.3f $die_height] um"
+  lassign $::env(PLR_DIE_SIZE) die_width die_height
+}
+
 utl::report "Slice cells [format %.1f $cell_area] um2, scan swap adds [format %.1f $scan_growth],\
   macros [format %.1f $macro_area]"
 utl::report "Slice die [format %.3f $die_width] x [format %.3f $die_height] um"
