@@ -9,13 +9,17 @@ its failing case. The plan was then fixed as the table says. Findings R1 to R10
 come from that review. Cases S1 to S4 come from a second review of the fixed
 plan under the same rules. S5 was not found by a review. The latency bench
 found it in the RTL, and it is listed because the table tracks the hazards of
-the design.
+the design. S6 and S7 were not found by a review either. The top's first
+sign-off run showed S6, and S7 records the bound on an index line fill's wait,
+which S5's fix made finite.
 
 Runs of the top-level testbench are named by their plusargs. The sign-off
 command's bench check runs all twelve of them on the RTL. The latency bench
 (``make -C tests/latency latency``) checks the bus latencies cycle-exact at the
 slice ports over 24 seeds and counts each collision case, and it fails if a case
-never occurs. The four-state reset simulation
+never occurs. Its fill-wait run (``make -C tests/latency fillwait``) is a
+directed test of index line fills on a bank that is read in every cycle. The
+four-state reset simulation
 (``make -C tests/latency fourstate``) runs the top in Icarus through power-up,
 ``rst_n`` alone mid-draw and ``rst_axi_n`` alone, with both resets held at their
 minimum lengths. The two
@@ -280,3 +284,40 @@ placement or routing exists yet.
          every cycle
        * every top testbench run
      - passed in the latency bench on all 24 seeds and in the bench check
+   * - S6
+     - The top's scan stitch threads the top's own flops first and the slices
+       after them, so it connects ``u_slice0/scan_in`` to the end of the top's
+       chains, while the RTL drives it from the ``scan_in`` port. The netlist
+       then differs from the RTL at the eight inputs ``u_slice0/scan_in[7:0]``,
+       and the sign-off command's ``equiv`` and ``rtl`` checks at the top fail
+       on them, because its ``[[inserted]]`` table can name only ports.
+     - medium
+     - Stitch the slices first, so that every slice scan input keeps its RTL
+       driver, and thread the top's own flops after ``u_slice3``.
+     - the sign-off command's ``equiv`` and ``rtl`` checks at the top
+     - open: both failed on ``u_slice0/scan_in[7:0]`` in the first routed pass
+       (run record Top routing and first sign-off) and have not yet run on a
+       top stitched in the new order
+   * - S7
+     - Slices 0 to 2 read sets 0, 8 and 16 of index bank 0 in every cycle
+       while slice 3 waits for a line of set 40. The line can be written only
+       under slice 3's grants for set 40, one row a grant, and the interface
+       specification said only that the wait ends, with no bound that a bench
+       could check.
+     - medium
+     - No change to the RTL. The interface specification (section Index
+       requests) derives the bound, 303 cycles from the line's second beat to
+       its tag write, and 51 cycles with one request on the line while the
+       other three slices keep the bank busy.
+     - * the latency bench's fill-wait run, 16 draws on each of the four
+         banks, in which the waiting line's beats return one cycle later from
+         draw to draw. It checks that the bank is read in every cycle of each
+         fill, that the request's grants come exactly 13 cycles apart, every
+         wait against 51 and every hit against 7 cycles, and it fails if no
+         wait reaches 51.
+       * every latency bench run, which checks the wait of every index line
+         fill against 303
+     - passed at commit b66ff30: waits of 39 to 51 cycles in the fill-wait
+       run, 51 in four draws, and hits within 4 to 7 cycles. In the 24 seeds
+       of ``make -C tests/latency latency`` 6,921 fills waited at most 149
+       cycles against 303.

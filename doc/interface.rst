@@ -338,7 +338,7 @@ A slice holds one index request at a time in its request register. ``ireq_ready`
 
 A slice thus waits at most three cycles for its grant. Every granted request is answered on ``irsp`` exactly three cycles after the grant, so a slice never gets two returns in one cycle, and a hit takes at most 3 + 4 = 7 cycles from the request register to the slice's input register, against the specification's bound of 7.
 
-The answer is the entry when the line is in the bank and no fill of its set is in progress. Otherwise it is a retry: the bank starts a fill of the line if it has none in progress, and the slice sends the request again no earlier than 8 cycles after the cycle of the retry on ``irsp_valid``. Requests of several slices for one line that is missing all get retries, and the line is fetched once. A bank writes a returned line into its data SRAMs in cycles in which it grants nothing or grants only requests for the set being filled, which get retries anyway, so a hit never waits for a fill. While other sets of the bank are read in every cycle, a fill waits, but it always ends: the slice that missed keeps asking for the line, a slice sends its waiting requests in turn rather than oldest first, and every grant for the set being filled gives the bank a cycle for the fill. IDs leave the slice's reorder buffer in list order, whatever order their returns take.
+The answer is the entry when the line is in the bank and no fill of its set is in progress. Otherwise it is a retry: the bank starts a fill of the line if it has none in progress, and the slice sends the request again no earlier than 8 cycles after the cycle of the retry on ``irsp_valid``. Requests of several slices for one line that is missing all get retries, and the line is fetched once. A bank writes a returned line into its data SRAMs in cycles in which it grants nothing or grants only requests for the set being filled, which get retries anyway, so a hit never waits for a fill. While other sets of the bank are read in every cycle, a fill waits, but it always ends, because the slice that missed keeps asking for the line, a slice sends its waiting requests in turn rather than oldest first, and every grant for the set being filled lets the bank write one of the line's four rows, the last one with the tag. A request that gets a retry is granted again at most 76 cycles later (3 cycles to the answer, 6 until it can be picked again, at most 16 requests of its own slice ahead of it at up to 4 cycles each, and up to 3 for its own grant), and the grant before the first row write comes no later than the line's first beat, so the tag is written at most 4 x 76 - 1 = 303 cycles after the line's second beat reaches the bank. With one request on the line while the other three slices read other sets of the bank in every cycle, that request is granted exactly every 13 cycles (3 to the answer, 8 to the repeat request and 2 behind two of the other slices) and the wait is at most 4 x 13 - 1 = 51 cycles. IDs leave the slice's reorder buffer in list order, whatever order their returns take.
 
 Vertex fills
 ~~~~~~~~~~~~
