@@ -51,7 +51,8 @@ CHECKS_ENV = env FLOW_HOME=$(FLOW_HOME) CHECKS_DEV=$(CHECKS_DEV) CHECK_LIBERTY=$
   CHECK_TOP_ODB=$(CHECK_TOP_ODB) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF)
 
-.PHONY: checks flat-timing port-budgets clock-report slvt-share ir-sum utilization checks-selftest checks-force
+.PHONY: checks flat-timing port-budgets clock-report slvt-share ir-sum utilization checks-selftest checks-force \
+  cell-classes
 
 checks: flat-timing port-budgets clock-report slvt-share ir-sum utilization
 
@@ -114,6 +115,17 @@ utilization:
 	set -o pipefail; CHECK_ODB=$(CHECK_SLICE_ODB) openroad -no_init -no_splash -exit scripts/utilization.tcl \
 	  | tee $(CHECKS_DIR)/utilization.txt
 
+# Instances and standard-cell area by class at every stage database of each
+# level. Each database is read in a session of its own.
+CELL_CLASS_LEVELS ?= $(SLICE_DIR) $(TOP_DIR)
+
+cell-classes:
+	@mkdir -p $(CHECKS_DIR)/cell_classes
+	@status=0; for level in $(CELL_CLASS_LEVELS); do \
+	  openroad -python -exit -no_splash scripts/cell_classes.py $$level $(CHECKS_DIR)/cell_classes/$$(basename $$level).rst \
+	    || status=1; \
+	done; exit $$status
+
 # Every check is run on a bad input under tests/cases/checks and must fail
 # there, with the reason given
 CHECKS_CASES = tests/cases/checks
@@ -159,4 +171,15 @@ checks-selftest:
 	  > $(CHECKS_SELFTEST)/utilization_odb.log 2>&1
 	$(call checks_fails,utilization_over,env CHECK_ODB=$(CHECKS_SELFTEST)/over.odb openroad -no_init -no_splash -exit \
 	  scripts/utilization.tcl,of the core is used, over 52 %)
+	@mkdir -p $(CHECKS_SELFTEST)/cell_classes/plr_slice $(CHECKS_SELFTEST)/cell_classes/empty
+	@FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(CHECKS_SELFTEST)/cell_classes/plr_slice/1_synth.odb openroad -no_init -no_splash -exit \
+	  $(CHECKS_CASES)/cell_classes/to_odb.tcl > $(CHECKS_SELFTEST)/cell_classes_odb.log 2>&1
+	@echo "not a database" > $(CHECKS_SELFTEST)/cell_classes/plr_slice/2_floorplan.odb
+	$(call checks_fails,cell_classes_unreadable,openroad -python -exit -no_splash scripts/cell_classes.py \
+	  $(CHECKS_SELFTEST)/cell_classes/plr_slice $(CHECKS_SELFTEST)/cell_classes/plr_slice.rst,2_floorplan.odb could not be read)
+	@grep -q '^other: mystery\* matches no class' $(CHECKS_SELFTEST)/cell_classes_unreadable.log || \
+	  { echo "selftest cell_classes_other: the unmatched cell mystery_7 is not listed"; exit 1; }
+	@echo "selftest cell_classes_other: the unmatched cell is listed by its prefix"
+	$(call checks_fails,cell_classes_empty,openroad -python -exit -no_splash scripts/cell_classes.py \
+	  $(CHECKS_SELFTEST)/cell_classes/empty $(CHECKS_SELFTEST)/cell_classes/empty.rst,holds no stage database)
 	@echo "PASS checks selftest: every check failed on its bad input"
