@@ -52,7 +52,7 @@ CHECKS_ENV = env FLOW_HOME=$(FLOW_HOME) CHECKS_DEV=$(CHECKS_DEV) CHECK_LIBERTY=$
   CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF)
 
 .PHONY: checks flat-timing port-budgets clock-report slvt-share ir-sum utilization checks-selftest checks-force \
-  cell-classes
+  cell-classes bus-plan
 
 checks: flat-timing port-budgets clock-report slvt-share ir-sum utilization
 
@@ -126,6 +126,21 @@ cell-classes:
 	    || status=1; \
 	done; exit $$status
 
+# Stations, hops, repeaters and routed wire of the fill, index and
+# feedthrough buses, with each stage's slack from the flat timing sessions
+# already run (BUS_PLAN_FLAT=none leaves the slack out)
+BUS_PLAN_DIR = $(CHECKS_DIR)/bus_plan
+BUS_PLAN_FLAT ?= $(CHECKS_FLAT)
+
+$(BUS_PLAN_DIR)/%.tsv: scripts/bus_plan.tcl checks-force
+	@mkdir -p $(@D)
+	CHECK_LEVEL=$* CHECK_ODB=$(if $(filter top,$*),$(CHECK_TOP_ODB),$(CHECK_SLICE_ODB)) CHECK_OUT=$@ \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/bus_plan.tcl > $(@D)/$*.log 2>&1 || \
+	  { rm -f $@; tail -n 5 $(@D)/$*.log; echo "FAIL bus plan: the $* session stopped, see $(@D)/$*.log"; exit 1; }
+
+bus-plan: $(BUS_PLAN_DIR)/top.tsv $(BUS_PLAN_DIR)/slice.tsv
+	set -o pipefail; $(CHECKS_PYTHON) scripts/bus_plan.py $^ $(BUS_PLAN_FLAT) | tee $(BUS_PLAN_DIR)/bus_plan.rst
+
 # Every check is run on a bad input under tests/cases/checks and must fail
 # there, with the reason given
 CHECKS_CASES = tests/cases/checks
@@ -182,4 +197,8 @@ checks-selftest:
 	@echo "selftest cell_classes_other: the unmatched cell is listed by its prefix"
 	$(call checks_fails,cell_classes_empty,openroad -python -exit -no_splash scripts/cell_classes.py \
 	  $(CHECKS_SELFTEST)/cell_classes/empty $(CHECKS_SELFTEST)/cell_classes/empty.rst,holds no stage database)
+	$(call checks_fails,bus_plan_no_stations,env CHECK_LEVEL=slice CHECK_ODB=$(CHECKS_SELFTEST)/cell_classes/plr_slice/1_synth.odb \
+	  CHECK_OUT=$(CHECKS_SELFTEST)/bus_plan_slice.tsv openroad -no_init -no_splash -exit scripts/bus_plan.tcl,no cell or port of fill pins)
+	$(call checks_fails,bus_plan_truncated,$(CHECKS_PYTHON) scripts/bus_plan.py $(CHECKS_CASES)/bus_plan/truncated.tsv \
+	  $(CHECKS_CASES)/bus_plan/truncated.tsv none,does not end with its end line)
 	@echo "PASS checks selftest: every check failed on its bad input"
