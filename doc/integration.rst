@@ -155,11 +155,11 @@ that the trunk feeds. The trunk is built before the tree stage by
 * The top's registers and clock gates are grouped by the slice pin nearest
   to them along the spine. Each group has a feed buffer at its centroid,
   driven by that slice's last trunk buffer, and below it one root for its
-  free registers and one for its clock gates. The register root sits four buffer stages down and the
-  gate root two. The slice's own tree is deeper than the trees that the
-  builder grows below these roots, and the gated trees are deeper than the
-  free ones, so the stages bring the top's registers to the slices' register
-  arrival.
+  free registers and one for its clock gates. The register root sits four
+  buffer stages down and the gate root two. The slice's own tree is deeper
+  than the trees that the builder grows below these roots, and the gated
+  trees are deeper than the free ones, so the stages bring the top's
+  registers to the slices' register arrival.
 * Each clock gate's output, the divider's included, gets a tree of its own.
   The SRAM clock pins are taken off the net before the tree and each gets a
   BUFx12 two stages above its nearest leaf buffer, which clocks the SRAM
