@@ -53,13 +53,15 @@ SYNTH_SETTINGS = SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_HIERARCHICAL SYNTH_MI
 
 SLICE_FLOORPLAN_FILES = flow/common.mk flow/plr_slice/config.mk $(wildcard flow/plr_slice/*.tcl) \
   flow/scan_swap.tcl flow/macro_util.tcl flow/pin_util.tcl
-TOP_FLOORPLAN_FILES = flow/common.mk flow/plr_top/config.mk $(wildcard flow/plr_top/*.tcl) \
+TOP_STAGE_FILES = flow/plr_top/scan_stitch.tcl flow/plr_top/cts_prepare.tcl flow/plr_top/clock_trunk.tcl
+TOP_FLOORPLAN_FILES = flow/common.mk flow/plr_top/config.mk \
+  $(filter-out $(TOP_STAGE_FILES),$(wildcard flow/plr_top/*.tcl)) \
   flow/scan_swap.tcl flow/macro_util.tcl flow/pin_util.tcl
 PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
 
 .PHONY: pictures model all synth-slice floorplan-slice place-slice abstract-slice \
   synth-top floorplan-top place-top check-floorplan early-slice early-top ci \
-  cts-slice route-slice final-slice cts-top route-top final-top abstract-top \
+  cts-slice route-slice eco-slice final-slice cts-top route-top eco-top final-top abstract-top \
   handoff signoff bumps clean
 
 all: handoff
@@ -145,21 +147,27 @@ floorplan-top: synth-top abstract-slice
 
 place-top: floorplan-top
 	$(RUN_STAGE) $(TOP_DIR)/3_place.odb "$(TOP_PLACE_ORFS) do-place" \
-	  $(TOP_DIR)/2_floorplan.odb.key $(PLACE_FILES)
+	  $(TOP_DIR)/2_floorplan.odb.key $(PLACE_FILES) flow/plr_top/scan_stitch.tcl
 
 cts-top: place-top
 	$(RUN_STAGE) $(TOP_DIR)/4_cts.odb "$(TOP_PLACE_ORFS) do-cts" \
-	  $(TOP_DIR)/3_place.odb.key $(CLOSURE_FILES) $(TOP_SDC)
+	  $(TOP_DIR)/3_place.odb.key $(CLOSURE_FILES) flow/plr_top/cts_prepare.tcl flow/plr_top/clock_trunk.tcl $(TOP_SDC)
 
 route-top: cts-top
 	$(RUN_STAGE) $(TOP_DIR)/5_route.odb "$(TOP_PLACE_ORFS) do-route" \
 	  $(TOP_DIR)/4_cts.odb.key flow/closure.mk
 
+eco-top: route-top
+	$(RUN_STAGE) $(TOP_DIR)/eco/5_route.odb \
+	  "$(TOP_PLACE_ORFS) PLR_ECO_DIR=$(abspath $(TOP_DIR))/eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run" \
+	  $(TOP_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
+
 # The top's GDS is the assembled block, with the routed slice merged in
-final-top: route-top
+final-top: eco-top
 	$(RUN_STAGE) $(TOP_DIR)/6_final.gds \
-	  "$(TOP_PLACE_ORFS) PLR_SLICE_GDS=$(abspath $(SLICE_DIR))/6_final.gds do-finish do-gds" \
-	  $(TOP_DIR)/5_route.odb.key flow/closure.mk $(SLICE_DIR)/6_final.gds.key
+	  "$(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_DIR))/eco PLR_SLICE_GDS=$(abspath $(SLICE_DIR))/6_final.gds do-finish do-gds && \
+	   cd $(TOP_DIR)/eco && cp $(FINAL_FILES) .." \
+	  $(TOP_DIR)/eco/5_route.odb.key flow/closure.mk $(SLICE_DIR)/6_final.gds.key
 
 # Views of the routed top for the chip, written as the slice's are
 TOP_VIEWS = $(TOP_DIR)/views

@@ -64,3 +64,19 @@ export MAX_ROUTING_LAYER = M7
 # kept its routability loop from converging, so the top is placed for
 # density and timing alone, and global routing judges the congestion
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Scan: the slices' chains as the RTL joins them, then the top's own flops
+export POST_GLOBAL_PLACE_TCL = $(PLR_FLOW)/plr_top/scan_stitch.tcl
+
+# Clock tree: our own trunk to the slices and to a root for each group of
+# the top's registers, and the tree builder below those roots
+export PRE_CTS_TCL = $(PLR_FLOW)/plr_top/cts_prepare.tcl
+export PLR_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export PLR_TRUNK_SEGMENT = 120
+export PLR_TRUNK_DEPTH = 6
+export PLR_REGISTERS_STAGES = 6
+export PLR_GATES_STAGES = 3
+
+# The top's trees are shallow, so its SRAMs tap one stage above their
+# nearest leaf's input
+export PLR_SRAM_TAP_STAGES = 1

@@ -30,8 +30,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# M8 and M9 carry only the supply, so their straps are as wide as the kit
+# allows (2 um), at two pairs every 10.8 um
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -40,11 +42,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: their M6 supply pins join the M7 straps that cross them
+# Slices: M7 straps four times as dense as the core's join their M6 supply
+# pins to M8. Each slice draws about 90 mW, which the sign-off analysis
+# puts into the grid near the slice's centre.
 define_pdn_grid -name slices -macro -voltage_domains CORE -cells plr_slice
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
-# SRAMs: their M4 supply bars join the M5 straps above
+# SRAMs: their M4 supply bars join M5 straps at 1.08 um above them, and
+# those join M6
 define_pdn_grid -name srams -macro -voltage_domains CORE -halo {2 2 2 2} \
   -cells {fakeram_256x64 fakeram7_64x28}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

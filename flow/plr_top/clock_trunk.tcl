@@ -1,0 +1,161 @@
+# Top clock trunk: an H-tree from the clk port to the four slice clock pins,
+# and a root for the top's own registers beside each slice's pin
+
+# Hook scripts run inside a procedure, so what the procedures below share
+# is global
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::trunk_master [[ord::get_db] findMaster $::env(PLR_TRUNK_BUFFER)]
+set ::trunk_segment [expr { $::env(PLR_TRUNK_SEGMENT) * $dbu }]
+set clk_net [[$block findBTerm clk] getNet]
+
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+proc trunk_buffer { name input x y } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::trunk_master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $net
+}
+
+# Repeaters from (x0, y) to a buffer at (x1, y), no more than a segment apart
+proc trunk_run { name input x0 x1 y } {
+  set steps [expr { max(1, int(ceil(abs($x1 - $x0) / double($::trunk_segment)))) }]
+  set net $input
+  for { set step 1 } { $step <= $steps } { incr step } {
+    set x [expr { $x0 + ($x1 - $x0) * $step / double($steps) }]
+    set net [trunk_buffer ${name}_$step $net $x $y]
+  }
+  return $net
+}
+
+# Sinks of the clk net, with the slice pins apart
+set slice_pins {}
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  if { [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster plr_slice] } {
+    dict set slice_pins [[$iterm getInst] getName] $iterm
+  } else {
+    lappend sinks $iterm
+  }
+}
+set slices [lsort -dictionary [dict keys $slice_pins]]
+if { [llength $slices] != 4 } {
+  error "clock_trunk: expected four slice clock pins on clk, found [llength $slices]"
+}
+foreach slice $slices {
+  lassign [pin_centre [dict get $slice_pins $slice]] x y
+  lappend pin_x $x
+  set pin_y $y
+  [dict get $slice_pins $slice] disconnect
+}
+
+# The trunk runs east along the spine just below the slices. Its branch
+# points lie midway between the pins that they feed, so that each slice
+# sees the same wire and the same buffers from the port.
+set trunk_y [expr { $pin_y - $::env(PLR_TRUNK_DEPTH) * $dbu }]
+set port_x [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMax]
+lassign $pin_x p0 p1 p2 p3
+set middle [expr { ($p1 + $p2) / 2.0 }]
+set west [expr { ($p0 + $p1) / 2.0 }]
+set east [expr { ($p2 + $p3) / 2.0 }]
+
+set root [trunk_buffer clk_trunk_root $clk_net [expr { $port_x + 2.0 * $dbu }] $trunk_y]
+set middle_net [trunk_run clk_trunk_spine $root [expr { $port_x + 2.0 * $dbu }] $middle $trunk_y]
+set west_net [trunk_run clk_trunk_west $middle_net $middle $west $trunk_y]
+set east_net [trunk_run clk_trunk_east $middle_net $middle $east $trunk_y]
+
+# One buffer below each slice pin drives the pin and the feed of the top
+# registers nearest to it. The slice's own tree is about one buffer stage
+# deeper than the top's trees below their roots, so the top's registers
+# hang one stage further down than the slice pins.
+foreach slice $slices x $pin_x branch [list $west_net $west_net $east_net $east_net] index {0 1 2 3} {
+  set feed [trunk_run clk_trunk_slice$index $branch [expr { $index < 2 ? $west : $east }] $x $trunk_y]
+  [dict get $slice_pins $slice] connect $feed
+  lappend feeds $feed
+}
+
+# Top registers and clock gates by nearest slice pin. Each group gets a
+# feed buffer at its centroid, and below it a root for the free registers
+# and one for the clock gates, each behind its own number of buffer
+# stages. The slice's tree, delay buffers and all, is deeper than the trees
+# that the builder grows below these roots, and the gated trees are deeper
+# than the free ones, so the stages make up the difference (design plan,
+# Clocks).
+foreach iterm $sinks {
+  lassign [pin_centre $iterm] x y
+  set best 0
+  foreach px $pin_x index {0 1 2 3} {
+    if { abs($px - $x) < abs([lindex $pin_x $best] - $x) } {
+      set best $index
+    }
+  }
+  set kind [expr { [string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers" }]
+  dict lappend groups $best $kind $iterm
+}
+set clock_nets {}
+dict for {index members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach {kind iterm} $members {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    incr count
+  }
+  set x [expr { $sum_x / $count }]
+  set y [expr { $sum_y / $count }]
+  set feed [trunk_buffer clk_region$index [lindex $feeds $index] $x $y]
+  foreach kind {registers gates} {
+    set pins {}
+    foreach {member_kind iterm} $members {
+      if { $member_kind eq $kind } {
+        lappend pins $iterm
+      }
+    }
+    if { ![llength $pins] } {
+      continue
+    }
+    set net $feed
+    for { set stage 1 } { $stage <= $::env(PLR_[string toupper $kind]_STAGES) } { incr stage } {
+      set net [trunk_buffer clk_region${index}_${kind}_$stage $net $x $y]
+    }
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend clock_nets [$net getName]
+    puts "clock_trunk: region $index has [llength $pins] $kind"
+  }
+}
+
+# Gated clocks get trees of their own
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set gated [[$inst findITerm GCLK] getNet]
+    if { $gated ne "NULL" } {
+      lappend clock_nets [$gated getName]
+    }
+  }
+}
+
+puts "clock_trunk: slice pins at x [lmap x $pin_x { format %.1f [expr { $x / double($dbu) }] }] um,\
+  trunk at y [format %.1f [expr { $trunk_y / double($dbu) }]] um, [llength $clock_nets] nets for the tree builder"
+# The tree builder splits -clk_nets at spaces and takes each name as it is.
+# Its repair of long clock wires is left out, since it would buffer the
+# trunk's branches one by one and break their symmetry.
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
