@@ -52,7 +52,7 @@ CHECKS_ENV = env FLOW_HOME=$(FLOW_HOME) CHECKS_DEV=$(CHECKS_DEV) CHECK_LIBERTY=$
   CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF)
 
 .PHONY: checks flat-timing port-budgets clock-report slvt-share ir-sum utilization checks-selftest checks-force \
-  cell-classes bus-plan
+  cell-classes bus-plan model-compare
 
 checks: flat-timing port-budgets clock-report slvt-share ir-sum utilization
 
@@ -141,6 +141,21 @@ $(BUS_PLAN_DIR)/%.tsv: scripts/bus_plan.tcl checks-force
 bus-plan: $(BUS_PLAN_DIR)/top.tsv $(BUS_PLAN_DIR)/slice.tsv
 	set -o pipefail; $(CHECKS_PYTHON) scripts/bus_plan.py $^ $(BUS_PLAN_FLAT) | tee $(BUS_PLAN_DIR)/bus_plan.rst
 
+# Pin times of u_slice1 on the slice's timing model against the flat
+# netlists, one sta session for each side and corner
+CHECKS_MODEL = $(CHECKS_DIR)/model
+CHECK_SLICE_VIEWS ?= $(SLICE_DIR)/views
+
+$(CHECKS_MODEL)/%.tsv: scripts/model_compare.tcl scripts/check_common.tcl $(CHECKS_NEEDS) checks-force
+	@mkdir -p $(@D)
+	$(CHECKS_ENV) CHECK_SCOPE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_OUT=$@ \
+	  CHECK_INSTANCE=u_slice1 CHECK_SLICE_VIEWS=$(CHECK_SLICE_VIEWS) CHECK_TOP_SDC=flow/sdc/plr_top.func.sdc \
+	  sta -no_splash -exit -threads 1 scripts/model_compare.tcl > $(@D)/$*.log 2>&1 || \
+	  { rm -f $@; tail -n 5 $(@D)/$*.log; echo "FAIL model compare: the $* session stopped, see $(@D)/$*.log"; exit 1; }
+
+model-compare: $(foreach session,model_SS model_FF flat_SS flat_FF,$(CHECKS_MODEL)/$(session).tsv)
+	set -o pipefail; $(CHECKS_PYTHON) scripts/model_compare.py $(CHECKS_MODEL) | tee $(CHECKS_MODEL)/model_compare.rst
+
 # Every check is run on a bad input under tests/cases/checks and must fail
 # there, with the reason given
 CHECKS_CASES = tests/cases/checks
@@ -201,4 +216,12 @@ checks-selftest:
 	  CHECK_OUT=$(CHECKS_SELFTEST)/bus_plan_slice.tsv openroad -no_init -no_splash -exit scripts/bus_plan.tcl,no cell or port of fill pins)
 	$(call checks_fails,bus_plan_truncated,$(CHECKS_PYTHON) scripts/bus_plan.py $(CHECKS_CASES)/bus_plan/truncated.tsv \
 	  $(CHECKS_CASES)/bus_plan/truncated.tsv none,does not end with its end line)
+	$(call checks_fails,model_compare_no_tree,env $(CHECKS_SMALL) CHECK_SCOPE=model CHECK_CORNER=SS CHECK_INSTANCE=u_slice1 \
+	  CHECK_SLICE_VIEWS=$(CHECKS_CASES)/model_compare CHECK_TOP_SDC=$(CHECKS_CASES)/small/clock.sdc \
+	  CHECK_OUT=$(CHECKS_SELFTEST)/model/model_SS.tsv sta -no_splash -exit scripts/model_compare.tcl,has 0 rising min_clock_tree_path arcs)
+	$(call checks_fails,model_compare_no_model,env $(CHECKS_SMALL) CHECK_SCOPE=model CHECK_CORNER=FF CHECK_INSTANCE=u_slice1 \
+	  CHECK_SLICE_VIEWS=$(CHECKS_CASES)/model_compare CHECK_TOP_SDC=$(CHECKS_CASES)/small/clock.sdc \
+	  CHECK_OUT=$(CHECKS_SELFTEST)/model/model_FF.tsv sta -no_splash -exit scripts/model_compare.tcl,plr_slice_ff.lib is missing)
+	$(call checks_fails,model_compare_stopped,$(CHECKS_PYTHON) scripts/model_compare.py \
+	  $(CHECKS_CASES)/model_compare/sessions,flat_FF.tsv does not end with its end line)
 	@echo "PASS checks selftest: every check failed on its bad input"
