@@ -469,24 +469,58 @@ are synchronous and are timed together, and there are no asynchronous clocks.
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV derates on cells
 and nets and 10% on the typical-only SRAM views.
 
-The top's clock tree drives its own registers and the ``clk`` pin of each slice,
-and it takes each slice's insertion delay from the slice timing model, so that
-the registers on both sides of a slice port see the same mean clock arrival.
-The SRAM clock pins are tapped about 40 ps ahead of the registers' leaves (see
-`Internal paths`_).
+The registers on both sides of a slice port must see the same mean clock
+arrival, since every port budget counts from it. At the top that gives one
+rule for the whole block:
 
-Clock trees are built by the flow's tree builder with LVT buffers (BUFx4,
-BUFx8 and BUFx12) and estimated on M5, where they are routed. Before the tree
-is built, our own script takes every SRAM and register file clock pin off the
-clock net. After it, each one joins the input net of the leaf buffer nearest
-to it that drives registers, which clocks it one buffer stage ahead of the
-registers around it. The tree builder puts clock gates on a tree of their
-own and delays the register tree to balance the gated branches, and at the
-top it also balances each slice's clock pin by the insertion delay that the
-slice's timing model gives. The committed SDC is then read again with the
-built tree, so that the port budgets count from the tree's mean register
-arrival, and timing is repaired with scan enable and test mode left free, so
-that the shift paths get hold repair too.
+.. code-block:: text
+
+   top register arrival = slice pin arrival + slice insertion delay
+
+where the slice insertion delay is the mean arrival of the slice's registers
+behind its ``clk`` pin. The slice's own tree sets it, and the top is built
+around it.
+
+Inside the slice the flow's tree builder works alone, with LVT buffers (BUFx4,
+BUFx8 and BUFx12) estimated on M5, where the tree is routed. It puts the clock
+gates on a tree of their own and delays the free registers to balance the gated
+branches. Before the tree is built, our own script takes every SRAM and register
+file clock pin off the clock net. After it, each pin gets a BUFx12 of its own,
+placed at the pin, whose input joins the tree two buffers above the input of the
+leaf buffer nearest to the pin. The SRAM is then clocked ahead of the registers
+around it, which gives its inputs hold margin that would otherwise cost about
+five delay cells an input (finding R9). The first pass hung the pins on the leaf
+inputs themselves, which loaded one leaf net with 150 fF and clocked the SRAMs up
+to 116 ps late.
+
+At the top the tree builder is given only the last levels. Our own trunk
+(``flow/plr_top/clock_trunk.tcl``) is an H-tree of BUFx16f from the ``clk`` port
+at the west end along the spine, 6 µm below the slices. It runs to a branch point
+midway between the clock pins of slices 1 and 2, then to points midway between
+the pins of slices 0 and 1 and of slices 2 and 3, and ends in one buffer under
+each slice pin, with no segment longer than 120 µm. Each slice therefore sees
+the same wire and the same buffers from the port. The top's own registers and
+clock gates are grouped by the nearest slice pin. Each group gets a feed buffer
+at its centroid, hung on that slice's last trunk buffer, and below the feed one
+root for the free registers and one for the clock gates, each behind its own
+number of BUFx16f stages (``PLR_REGISTERS_STAGES`` and ``PLR_GATES_STAGES``).
+The tree builder grows a tree below each root and below each clock gate
+(``-clk_nets``), which it does not balance against each other. The stages make up
+what these shallower trees lack against the slice's insertion delay, and the
+gated trees' extra depth against the free ones. On the first pass's placement
+with the rebuilt slice's tree (227 ps at SS, 133 ps at FF with placement
+parasitics), 6 register stages and 3 gate stages put the top's free and gated
+registers at a mean of 390 and 391 ps at SS against 159 + 227 = 386 ps, and at
+234 and 233 ps at FF against 96 + 133 = 229 ps. The builder's own tree had
+balanced the slices' pins against the top's registers with chains of up to 18
+delay buffers and spread the top's registers from about 640 to 1,440 ps. The
+top's SRAMs tap one stage above their nearest leaf input, since its trees below
+the roots are shallow.
+
+The committed SDC is then read again with the built tree, so that the port
+budgets count from the tree's mean register arrival, and timing is repaired
+with scan enable and test mode left free, so that the shift paths get hold
+repair too.
 
 Resets
 ------
@@ -497,7 +531,7 @@ released through them on the second edge. From there each reset is distributed
 as a synchronous, pipelined reset, and every functional flop has a synchronous
 reset or none, because the kit's scan flops have no asynchronous reset. The top
 registers ``rst_n`` once more before it leaves for the slices, and each slice
-registers it at its input and again in a fanout register. Each reset also
+registers it once at its input. Each reset also
 resets the interface peer on its clock. The fabric port that serves the block is
 reset by ``rst_n`` and drops the block's outstanding reads, and the AXI4-Lite
 master is reset by ``rst_axi_n``.
@@ -516,7 +550,7 @@ to pass the reset on, doubling the count and rounding up to a power of two.
      - minimum
    * - ``rst_n``
      - two synchronizer stages, the top's distribution register, the slice's
-       input register and its fanout register (5), and three for the fabric
+       input register and the units' own flops (5), and three for the fabric
        port's own synchronizer and distribution, which must drop the
        outstanding reads before the block leaves reset
      - 8
@@ -550,8 +584,10 @@ Full scan is inserted after synthesis by our own script, since the kit has no
 working ``scan_replace``. ``scan_en`` selects shift, and ``test_mode`` holds
 both reset synchronizers released and every clock gate open. Each slice has 8
 chains from ``scan_in[i]`` to ``scan_out[i]``. The top has 8 chains at its
-ports, and chain *i* threads the top's own flops and then slices 0 to 3 in order
-before it reaches ``scan_out[i]``. The chain lengths follow from the flop counts
+ports. Chain *i* runs through slices 0 to 3 in order, as the RTL joins their
+scan ports, and then threads the top's own flops before it reaches
+``scan_out[i]``, so every slice scan input keeps its RTL driver and only the
+``scan_out`` ports change theirs. The chain lengths follow from the flop counts
 of the first synthesis. The slice has 7,226 flops, about 900 a chain.
 
 Clock gating uses ``ICGx1`` behind ``plr_clock_gate`` on wide registers with a
@@ -673,6 +709,10 @@ a die of 194.4 x 129.6 µm (25,194 µm²) and a utilization of 51.8%, because it
 outline was drawn from the synthesized netlist with the 20% growth of
 `Slice size`_. Repair on the routed database will add cells, so the
 outline should be held as a goal with that in mind.
+
+The slice is now built on this outline. The outline script draws the die in
+steps of 0.432 µm (8 sites, 9 M5 tracks), so the width is taken down to
+193.680 µm: the die is 193.680 x 129.600 µm, or 25,101 µm².
 
 Slice placement
 ---------------
@@ -1054,19 +1094,67 @@ Static IR drop
 
 The specification allows 3% static drop per rail. It is split as 0.5%
 inside a slice and 2.5% from the bumps to the slice pins and the spine's cells,
-because the two drops add. The record SRAMs set the split. At 2.0 mW each, the
-eight of a slice put 16 mW into its north band of 188.5 x 42 µm, about 2 W/mm²,
-and that current reaches the slices through the top's M8 and M9. The slice's own
-grid is fed through vias from above over its whole M6 area, so its current
-flows at most a strap pitch sideways, and its drop stays at a few tenths of a
-percent.
+because the two drops add. Each rail's bumps are 50 µm apart. A bump is
+modelled by source points on every M9 strap under its 16 µm pad, since a single
+point per bump would crowd the current into one via stack (finding R7).
 
-Each rail's bumps are 50 µm apart. A bump is modelled by source points on every
-M9 strap under its 16 µm pad, since a single point per bump would crowd the
-current into one via stack. Macro power is taken as 2.0 mW per 256x64 and
-0.8 mW per smaller macro, which gives 20 mW of macro power per slice, 19.2 mW in
-the top and 99.2 mW for the block. The standard-cell power will come from the
-activity of the sustained-workload bench run.
+The grids are sized from the power that the sign-off command reports for the
+bench's workload at the typical corner. On the first pass that was 89.6 mW a
+slice and 424.6 mW for the block, or 607 mA per rail at 0.7 V. The macros draw
+most of it. The kit's register-file and SRAM views charge a fixed internal
+energy on every clock edge, whether the macro is accessed or not, so each tag
+register file takes 6.7 mW and each record SRAM 5.0 mW, 73.7 mW of a slice's
+89.6 mW. The plan had assumed 0.8 and 2.0 mW. We keep the bench's workload and
+the views as they are, so the grids carry the views' figures.
+
+Inside the slice a tag register file puts 6.7 mW, 9.5 mA, into 8.36 x 28 µm.
+Its supply comes in on M4 bars that cross the whole macro, and with M5 straps
+every 5.4 µm only one or two straps crossed each register file, so the current
+ran along thin M4 bars to a few vias (1.13% on the first pass, worst at the
+register files). Standard cells between straps drew their current along 18 nm
+M1 and M2 rails, through via stacks of about 46 Ω (V2, V3 and V4 of one cut
+each) at every strap. The slice now has M5 straps every 2.7 µm, which halves
+the rails' run to a stack, and M5 straps every 1.08 µm over every macro, joined
+to its M4 bars below and to M6 above.
+
+At the top each slice's 128 mA comes down from the bumps through M9, M8 and
+M7 to the slice's M6 pins, and the sign-off analysis puts a macro's current into
+the grid near its centre. The M8 and M9 straps carry only the supply, so they
+are as wide as the kit allows, 2 µm, in two pairs every 10.8 µm. Each rail's
+mesh then has a sheet resistance of 0.401 x 5.4 / 2 = 1.08 Ω a square on each
+layer, against 2.71 with the first pass's 1.6 µm straps every 10.8 µm. Over the
+slices M7 straps stand every 2.7 µm, four times the core's density, so that
+the current reaches the slices' M6 pins through many short paths. The top's
+SRAMs get the same M5 straps over them as the slice's macros.
+
+.. list-table:: Worst static drop of VDD, grids tried on the first pass's routed databases (%)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - grid
+     - slice
+     - top
+   * - first pass
+     - 1.13
+     - 6.48
+   * - slice M5 every 2.7 µm and over the macros every 1.08 µm
+     - 0.41
+     -
+   * - top M8 and M9 at 2 µm every 5.4 µm
+     -
+     - 4.11
+   * - and M7 every 5.4 µm everywhere
+     -
+     - 2.85
+   * - and M7 every 2.7 µm over the slices only, and M5 over the SRAMs
+     -
+     - 2.09
+
+These trials replaced each level's grid on its routed first-pass database
+and solved VDD with the sign-off command's layer resistances, sources and
+instance powers, in a scratch session that is not kept. The sign-off figures of
+the rebuilt levels are in the run table. M7 is the top's highest signal layer,
+so it is made dense only over the slices, where the top routes almost nothing.
 
 
 Threshold voltages

@@ -1,5 +1,5 @@
-# ECO on the routed database: slew, capacitance, setup and hold repair with
-# extracted parasitics, then incremental placement and routing
+# ECO on the routed database: setup, slew, capacitance and hold repair with
+# extracted parasitics, and a new routing only where cells were added
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -25,9 +25,9 @@ foreach corner $::env(CORNERS) {
 }
 
 proc eco_report { when } {
-  puts "eco $when: setup WNS [format %.1f [sta::worst_slack_cmd max]] ps,\
-    TNS [format %.1f [sta::total_negative_slack_cmd max]] ps,\
-    hold WNS [format %.1f [sta::worst_slack_cmd min]] ps"
+  puts "eco $when: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
+    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
   report_check_types -max_slew -max_capacitance -violators
 }
 eco_report before
@@ -38,69 +38,97 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair, with fillers out of the way and the global routes of changed
-# nets kept up to date
-remove_fillers
-if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
-  source $::env(FASTROUTE_TCL)
+# Setup first by threshold voltage alone. An LVT cell on a failing path
+# takes its SLVT twin, which has the same layout, so its wires stay.
+proc eco_vt_round { } {
+  set db [ord::get_db]
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst eq "NULL" || [$inst isDoNotTouch] } {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if { ![regexp {^(.*)_ASAP7_75t_L$} $name -> base]
+           || [regexp {^(clkbuf|clkload|delaybuf|sram_clkbuf)} [$inst getName]] } {
+        continue
+      }
+      set twin [$db findMaster ${base}_ASAP7_75t_SL]
+      if { $twin ne "NULL" } {
+        $inst swapMaster $twin
+        incr swapped
+      }
+    }
+  }
+  return $swapped
 }
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing_helper -hold
+for { set round 1 } { $round <= 5 } { incr round } {
+  set swapped [eco_vt_round]
+  puts "eco: threshold round $round swapped $swapped cells"
+  if { $swapped == 0 } {
+    break
+  }
+}
 
-# Only new and resized cells may move
+# Slew, capacitance and hold need new cells, and so new wires. Hold is
+# repaired to zero here, without the flow's margin, since every buffer
+# that this adds costs a new routing of the level.
+repair_design_helper
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 0 -verbose
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  } elseif { ![[$inst getMaster] isFiller] } {
+  if { ![dict exists $masters $name] } {
+    lappend changed $inst
+  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName]
+             && [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters $name]] getWidth] } {
     lappend changed $inst
   }
 }
-puts "eco: [llength $changed] cells added or resized"
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+puts "eco: [llength $changed] cells added or resized to another width"
 
-# Nets on the changed cells lose their wires and are routed again
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr rerouted
+# The detailed router keeps no wires of its own between runs, so a change
+# that needs wires is routed afresh: new cells are placed with every other
+# cell fixed, then every signal net is routed again on new guides
+if { [llength $changed] } {
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-puts "eco: wires of $rerouted nets removed"
-global_route -end_incremental
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+    source $::env(FASTROUTE_TCL)
+  }
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Timing after the ECO, with the new wires extracted
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/5_4_eco_after.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_dir/5_4_eco_after.spef
+  # Timing after the ECO, with the new wires extracted
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_dir/5_4_eco_after.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_dir/5_4_eco_after.spef
+  }
 }
 eco_report after
 

@@ -77,6 +77,13 @@ export PLR_TRUNK_DEPTH = 6
 export PLR_REGISTERS_STAGES = 6
 export PLR_GATES_STAGES = 3
 
+# Repair after global routing runs again at the top. It stalled on the
+# first pass because placement had left the scan enable net unbuffered
+# (7,263 pins at the slice), and each repeater that it placed there routed
+# that net again; the tree stage now buffers scan enable first, and on the
+# rebuilt slice this repair ended in 9 seconds with nothing to do.
+export SKIP_INCREMENTAL_REPAIR = 0
+
 # The top's trees are shallow, so its SRAMs tap one stage above their
 # nearest leaf's input
 export PLR_SRAM_TAP_STAGES = 1
