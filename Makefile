@@ -61,7 +61,7 @@ PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
 
 .PHONY: pictures model all synth-slice floorplan-slice place-slice abstract-slice \
   synth-top floorplan-top place-top check-floorplan early-slice early-top ci \
-  cts-slice route-slice eco-slice final-slice cts-top route-top eco-top final-top abstract-top \
+  cts-slice route-slice eco-slice final-slice gds-slice cts-top route-top eco-top final-top gds-top abstract-top \
   handoff signoff bumps clean
 
 all: handoff
@@ -113,11 +113,21 @@ final-slice: eco-slice
 	   cd $(SLICE_DIR)/eco && cp $(FINAL_FILES) .." \
 	  $(SLICE_DIR)/eco/5_route.odb.key flow/closure.mk
 
+# The GDS gets back the wire ends that the DEF reader drops (scripts/gds_stubs.py).
+# The patch is a stage of its own, so that it can change without a new route.
+GDS_STUBS = $(PYTHON_EXE) scripts/gds_stubs.py
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+gds-slice: final-slice
+	$(RUN_STAGE) $(SLICE_DIR)/6_final.stubs \
+	  "$(GDS_STUBS) $(SLICE_DIR)/6_final.def $(TECH_LEF) $(SLICE_DIR)/objects/klayout.lyt $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.stubs" \
+	  $(SLICE_DIR)/6_final.gds.key scripts/gds_stubs.py
+
 # Views of the routed slice for the top, one corner a session, since a
 # session with several corners writes the slow clock-to-output into all.
 # They are written from a copy of the final SDC without the clock port's
 # driving cell, which write_timing_model would count into every arc.
-abstract-slice: final-slice
+abstract-slice: gds-slice
 	$(RUN_STAGE) $(SLICE_VIEWS)/plr_slice.lef \
 	  "rm -rf $(SLICE_VIEWS)/work && mkdir -p $(SLICE_VIEWS)/work && \
 	   cp $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_VIEWS)/work/ && \
@@ -163,16 +173,21 @@ eco-top: route-top
 	  $(TOP_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
 
 # The top's GDS is the assembled block, with the routed slice merged in
-final-top: eco-top
+final-top: eco-top gds-slice
 	$(RUN_STAGE) $(TOP_DIR)/6_final.gds \
 	  "$(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_DIR))/eco PLR_SLICE_GDS=$(abspath $(SLICE_DIR))/6_final.gds do-finish do-gds && \
 	   cd $(TOP_DIR)/eco && cp $(FINAL_FILES) .." \
 	  $(TOP_DIR)/eco/5_route.odb.key flow/closure.mk $(SLICE_DIR)/6_final.gds.key
 
+gds-top: final-top
+	$(RUN_STAGE) $(TOP_DIR)/6_final.stubs \
+	  "$(GDS_STUBS) $(TOP_DIR)/6_final.def $(TECH_LEF) $(TOP_DIR)/objects/klayout.lyt $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.stubs" \
+	  $(TOP_DIR)/6_final.gds.key scripts/gds_stubs.py
+
 # Views of the routed top for the chip, written as the slice's are
 TOP_VIEWS = $(TOP_DIR)/views
 
-abstract-top: final-top
+abstract-top: gds-top
 	$(RUN_STAGE) $(TOP_VIEWS)/plr_top.lef \
 	  "rm -rf $(TOP_VIEWS)/work && mkdir -p $(TOP_VIEWS)/work && \
 	   cp $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_VIEWS)/work/ && \
