@@ -102,9 +102,16 @@ route-slice: cts-slice
 # is finished; the final views are then copied up beside the other stages
 FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_final.spef
 
+# flow/eco.tcl writes eco/5_route.odb itself when it added no cells, and
+# otherwise eco/4_cts.odb, which the flow's route stage then takes
+SLICE_ECO_ORFS = $(SLICE_ORFS) RESULTS_DIR=$(abspath $(SLICE_DIR))/eco \
+  LOG_DIR=$(abspath $(SLICE_DIR))/eco/logs REPORTS_DIR=$(abspath $(SLICE_DIR))/eco/reports
+
 eco-slice: route-slice
 	$(RUN_STAGE) $(SLICE_DIR)/eco/5_route.odb \
-	  "$(SLICE_ORFS) PLR_ECO_DIR=$(abspath $(SLICE_DIR))/eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run" \
+	  "rm -rf $(SLICE_DIR)/eco && mkdir -p $(SLICE_DIR)/eco/logs $(SLICE_DIR)/eco/reports && \
+	   $(SLICE_ORFS) PLR_ECO_DIR=$(abspath $(SLICE_DIR))/eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	   if [ -f $(SLICE_DIR)/eco/4_cts.odb ]; then $(SLICE_ECO_ORFS) do-route; fi" \
 	  $(SLICE_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(SLICE_SDC)
 
 final-slice: eco-slice
@@ -167,10 +174,12 @@ route-top: cts-top
 	$(RUN_STAGE) $(TOP_DIR)/5_route.odb "$(TOP_PLACE_ORFS) do-route" \
 	  $(TOP_DIR)/4_cts.odb.key flow/closure.mk
 
+# The top takes its routed database as it is: the ECO's own detailed routing
+# left design-rule markers on the slice that the router had not reported
 eco-top: route-top
 	$(RUN_STAGE) $(TOP_DIR)/eco/5_route.odb \
-	  "$(TOP_PLACE_ORFS) PLR_ECO_DIR=$(abspath $(TOP_DIR))/eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run" \
-	  $(TOP_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
+	  "mkdir -p $(TOP_DIR)/eco && cp $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.sdc $(TOP_DIR)/eco/" \
+	  $(TOP_DIR)/5_route.odb.key
 
 # The top's GDS is the assembled block, with the routed slice merged in
 final-top: eco-top gds-slice

@@ -90,9 +90,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized to another width"
 
-# The detailed router keeps no wires of its own between runs, so a change
-# that needs wires is routed afresh: new cells are placed with every other
-# cell fixed, then every signal net is routed again on new guides
+# A change that needs wires is routed again by the flow's own route stage in
+# a fresh session, since a detailed routing run inside this session left
+# thousands of design-rule markers that the router itself had not reported.
+# New cells are placed with every other cell fixed, and every signal net
+# loses its wires.
 if { [llength $changed] } {
   remove_fillers
   foreach inst [$block getInsts] {
@@ -112,25 +114,11 @@ if { [llength $changed] } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
-    source $::env(FASTROUTE_TCL)
-  }
-  pin_access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-  set_propagated_clock [all_clocks]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  # Timing after the ECO, with the new wires extracted
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $eco_dir/5_4_eco_after.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $eco_dir/5_4_eco_after.spef
-  }
+  eco_report "before routing, with the old parasitics"
+  write_db $eco_dir/4_cts.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/4_cts.sdc
+} else {
+  eco_report after
+  write_db $eco_dir/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/5_route.sdc
 }
-eco_report after
-
-write_db $eco_dir/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/5_route.sdc

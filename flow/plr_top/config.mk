@@ -77,12 +77,14 @@ export PLR_TRUNK_DEPTH = 6
 export PLR_REGISTERS_STAGES = 6
 export PLR_GATES_STAGES = 3
 
-# Repair after global routing runs again at the top. It stalled on the
-# first pass because placement had left the scan enable net unbuffered
-# (7,263 pins at the slice), and each repeater that it placed there routed
-# that net again; the tree stage now buffers scan enable first, and on the
-# rebuilt slice this repair ended in 9 seconds with nothing to do.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Repair after global routing stays off (flow/closure.mk). Its first stall,
+# on the first pass's slice, came from the unbuffered scan enable net, which
+# the tree stage now buffers; on the rebuilt slice it ended in 9 seconds. At
+# the top it then spent over 1,000 iterations and 2,000 buffers on hold misses
+# of clk_axi registers (-216.5 ps at axi_rdata[5]) that exist only with both
+# corners loaded: the generated clock takes the slow corner's latency up to
+# its divider at the fast corner too. With the fast corner alone the same path
+# has +24.4 ps.
 
 # The top's trees are shallow, so its SRAMs tap one stage above their
 # nearest leaf's input
