@@ -367,13 +367,14 @@ class Chains:
                     name = module.cells[reference][1]
                     if reference in owner:
                         broken = f"chain {chain} threads {name} of chain {owner[reference]} {at}"
-                    elif parts and parts[-1][0] != "flops":
-                        broken = f"chain {chain} threads {name} after a block {at}"
+                    elif parts and parts[-1][0] != "flops" and any(part[0] == "flops" for part in parts):
+                        broken = f"chain {chain} threads {name} after a block, with flops of its own " \
+                            f"ahead of the blocks too {at}"
                     else:
                         owner[reference] = chain
                         length += 1
                         parity ^= 1
-                        if parts:
+                        if parts and parts[-1][0] == "flops":
                             parts[-1][1] += 1
                         else:
                             parts.append(["flops", 1])

@@ -65,6 +65,7 @@ check fork slice fork.sed FAIL "chain 2 fans out to 2 scan inputs .* at net q20 
 check stuck_enable slice stuck_enable.sed FAIL "^chain 5 .* fail "
 check gate_enable slice gate_enable.sed FAIL "^chain 3 .* fail "
 check slice_order top slice_order.sed FAIL "chain 6 threads the blocks as"
+check split_flops top split_flops.sed FAIL "chain 3 threads .*gx after a block, with flops of its own ahead"
 check parse_error slice parse_error.sed FAIL "parse_error.v:[0-9]+: "
 check missing slice missing FAIL "missing.v does not exist"
 
