@@ -174,12 +174,15 @@ route-top: cts-top
 	$(RUN_STAGE) $(TOP_DIR)/5_route.odb "$(TOP_PLACE_ORFS) do-route" \
 	  $(TOP_DIR)/4_cts.odb.key flow/closure.mk
 
-# The top takes its routed database as it is: the ECO's own detailed routing
-# left design-rule markers on the slice that the router had not reported
+TOP_ECO_ORFS = $(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_DIR))/eco \
+  LOG_DIR=$(abspath $(TOP_DIR))/eco/logs REPORTS_DIR=$(abspath $(TOP_DIR))/eco/reports
+
 eco-top: route-top
 	$(RUN_STAGE) $(TOP_DIR)/eco/5_route.odb \
-	  "mkdir -p $(TOP_DIR)/eco && cp $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.sdc $(TOP_DIR)/eco/" \
-	  $(TOP_DIR)/5_route.odb.key
+	  "rm -rf $(TOP_DIR)/eco && mkdir -p $(TOP_DIR)/eco/logs $(TOP_DIR)/eco/reports && \
+	   $(TOP_PLACE_ORFS) PLR_ECO_DIR=$(abspath $(TOP_DIR))/eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	   if [ -f $(TOP_DIR)/eco/4_cts.odb ]; then $(TOP_ECO_ORFS) do-route; fi" \
+	  $(TOP_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
 
 # The top's GDS is the assembled block, with the routed slice merged in
 final-top: eco-top gds-slice
@@ -262,7 +265,7 @@ pictures:
 	  $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/$$level.placed.boxes doc/images/$$level.placed.png 900 || exit 1; \
 	done
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/plr_top.routed_boxes.boxes doc/images/plr_top.routed.png 900
-	$(PYTHON_EXE) scripts/gds_picture.py $(SLICE_DIR)/6_final.gds doc/images/plr_slice.routed.png 900
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/plr_slice.routed_boxes.boxes doc/images/plr_slice.routed.png 900
 	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_DIR)/6_final.gds doc/images/plr_block.routed.png 1200
 
 # Murphi models of the vertex cache, outside CI

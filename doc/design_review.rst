@@ -169,9 +169,11 @@ placement or routing exists yet.
        pad, and the 3% is split as 0.5% in the slice and 2.5% at the top.
      - * the sign-off command's ``ir`` check at each level
        * the project's sum of both levels' drops for each rail
-     - failed in the first routed pass: the slice drops 1.13% on VDD and the
-       top 6.49%, worst over the slices (run record Top routing and first
-       sign-off)
+     - open: in the rebuilt slice VDD passes and VSS drops 0.544% at an SRAM
+       clock buffer (run record Slice closure on the frozen outline); the
+       rebuilt top's analysis could not count its trunk buffers, which were on
+       no supply net (run record Top closure on the clock trunk). The first
+       routed pass dropped 1.13% in the slice and 6.49% at the top.
    * - R8
      - The spine cannot carry the east-west buses past the index banks. In a
        50 µm spine the 42 µm SRAMs block M1 to M4 and leave about 166 M4 tracks
@@ -183,8 +185,8 @@ placement or routing exists yet.
      - the top's global route with no overflow, with its congestion map in the
        run record
      - passed: no overflow on any layer, 11.9% of the M2 to M7 resources used
-       (run records Top trial on the treed slice and Top routing and first
-       sign-off)
+       in the first pass and 11.7% in the rebuilt top (run records Top routing
+       and first sign-off and Top closure on the clock trunk)
    * - R9
      - Hold repair at the SRAM inputs is missing from the cell count and the
        slice size. The inputs need 55 ps of hold against under 30 ps of flop
@@ -197,10 +199,13 @@ placement or routing exists yet.
        after routing and its utilization, against the 20% growth for taps,
        clock tree, hold and repair that the slice's sizing allows over the
        first synthesis
-     - the routed slice needed 125 hold buffers and is 51.8% utilized, but its
-       SRAMs are clocked up to 116 ps late rather than 40 ps early, and it
-       misses hold by 39 ps at FF with no repair after routing (run record
-       Slice routing and first sign-off)
+     - open: each SRAM now has its own clock buffer two tree stages above its
+       nearest leaf. After the tree every memory was clocked 15 to 46 ps ahead
+       of its registers, but routed, the record SRAMs lead by only 4 to 20 ps at
+       SS and four of them lag by up to 12.8 ps at FF, since their buffers'
+       input wires run 60 to 90 µm. The rebuilt slice has 4,299 hold buffers
+       and misses hold by 1.0 ps at one endpoint (run record Slice closure on
+       the frozen outline). The first pass had its SRAMs up to 116 ps late.
    * - R10
      - The cell ceiling at twice the estimate lets a slice of up to 52,000
        cells pass, twice the size that the floorplan was drawn for.
@@ -295,9 +300,10 @@ placement or routing exists yet.
      - Stitch the slices first, so that every slice scan input keeps its RTL
        driver, and thread the top's own flops after ``u_slice3``.
      - the sign-off command's ``equiv`` and ``rtl`` checks at the top
-     - open: both failed on ``u_slice0/scan_in[7:0]`` in the first routed pass
-       (run record Top routing and first sign-off) and have not yet run on a
-       top stitched in the new order
+     - passed: with the top's own flops behind ``u_slice3``, ``equiv`` and
+       ``rtl`` pass at the rebuilt top, and the scan shift simulation passes on
+       all eight chains of 4,383 to 4,388 flops (run record Top closure on the
+       clock trunk). Both failed on ``u_slice0/scan_in[7:0]`` in the first pass.
    * - S7
      - Slices 0 to 2 read sets 0, 8 and 16 of index bank 0 in every cycle
        while slice 3 waits for a line of set 40. The line can be written only

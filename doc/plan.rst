@@ -522,6 +522,50 @@ budgets count from the tree's mean register arrival, and timing is repaired
 with scan enable and test mode left free, so that the shift paths get hold
 repair too.
 
+The targets follow from the budgets. The port budgets leave nothing for a
+difference between the mean arrivals on both sides of a slice port, so the
+top's mean should match the slices' within the hold uncertainty of 8 ps. Port
+registers must stay within the specification's port skew of 46.9 ps, and each
+memory must be clocked ahead of the registers around it. The clock report
+(``make clock-report``) reads the routed levels as follows.
+
+.. list-table:: Clock targets against the routed block, functional mode (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - target
+     - SS
+     - FF
+   * - slice insertion delay, mean
+     - set by the slice's tree
+     - 317.2
+     - 182.5
+   * - slices' registers in the block, mean
+     - equal for the four
+     - 767.9 to 816.3
+     - 513.3 to 552.8
+   * - top's registers in the block, mean
+     - the slices' mean within 8
+     - 839.6
+     - 574.6
+   * - top's registers, spread
+     - port registers within 46.9
+     - 312.0
+     - 225.1
+   * - memory lead, slice
+     - above 0
+     - 0.0 to 69.9
+     - -15.9 to 43.4
+
+None of these targets is met yet. Routed, the trunk reaches slices 0 and 1
+about 48 ps later than slices 2 and 3, and the slice's tree came out 90 ps
+deeper at SS than its placement estimate of 227 ps, to which the top's stages
+were set. The trees that the builder grows under the top's roots are not
+balanced against each other, which spreads the top's registers. The shift
+mode was not reported here, and the figures above use the flow's extraction
+for the top.
+
 Resets
 ------
 
@@ -1053,40 +1097,58 @@ feedthrough. The fill and feedthrough buses keep their spare cycles for a wire
 station if placement shows the need. The index bus has none to spare, so each
 of its hops must close in one cycle.
 
-.. list-table:: Worst slack per stage from flat timing
+.. list-table:: Worst slack per stage from flat timing (ps)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - stage
-     - setup
-     - hold
+     - setup SS
+     - hold SS
+     - hold FF
    * - fill, edge register to centre station
-     - not yet measured
-     - not yet measured
+     - 556.4
+     - 44.2
+     - -5.7
    * - fill, centre station to slice input, slices 0 to 3
-     - not yet measured
-     - not yet measured
-   * - index, request and grant loop into the SRAM address
-     - not yet measured
-     - not yet measured
+     - 73.8, 133.6, -93.2, -430.6
+     - 221.9, 236.0, 446.8, 578.3
+     - 127.9, 126.3, 276.9, 359.1
+   * - index, request and grant loop into the SRAM address, slices 0 to 3
+     - -264.2, -120.3, -159.4, -264.2
+     - 30.7, 29.3, 12.3, 125.4
+     - -4.0, 1.9, -31.0, 49.6
    * - index, SRAM read and compare
-     - not yet measured
-     - not yet measured
+     - 159.2
+     - 41.7
+     - 95.7
    * - index, result to return crossbar
-     - not yet measured
-     - not yet measured
+     - 138.6
+     - 23.4
+     - -12.8
    * - index, return crossbar to slice input, slices 0 to 3
-     - not yet measured
-     - not yet measured
+     - -34.8, 348.4, 412.5, -114.6
+     - 271.0, 134.3, 170.7, 169.9
+     - 147.6, 68.0, 84.5, 102.9
    * - feedthrough, west port to slice 0
-     - not yet measured
-     - not yet measured
+     - 27.2
+     - -24.0
+     - -20.7
    * - feedthrough, slice to slice, three hops
-     - not yet measured
-     - not yet measured
+     - 323.4, 301.1, 336.1
+     - 98.4, 115.3, 116.1
+     - 50.1, 67.9, 64.6
    * - feedthrough, slice 3 to east port
-     - not yet measured
-     - not yet measured
+     - 28.6
+     - 44.5
+     - 6.4
+
+The table comes from ``make flat-timing`` on the rebuilt levels (run record Top
+closure on the clock trunk), with the sign-off command's extraction for the
+slices and the flow's for the top. The fill bus misses most towards slice 3,
+because the placer put the centre station's cells around x = 180 µm rather
+than at the spine's centre, and the index request loop misses at every
+slice. The station locations, wire lengths by layer and repeaters of each hop
+come from ``make bus-plan``.
 
 
 Static IR drop

@@ -84,10 +84,32 @@ proc drive_port { name net } {
     }
   }
   if { $target == $bterm } {
+    # The synthesized buffers of the tied scan_out ports are gone by the
+    # time of the stitch, so the chain's end gets a port buffer here
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+      "[string map {\[ _ \] {}} $name]_buffer"]
+    set port_net [odb::dbNet_create $block "[$buffer getName]_out"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
     $bterm disconnect
-    $bterm connect $net
+    $bterm connect $port_net
+    set core [$block getCoreArea]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }] \
+      [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+    $buffer setPlacementStatus PLACED
+    global_connect
   } else {
     link $net $target
+  }
+
+  # The port's driver stays a buffer: repair may otherwise remove it, and
+  # the sign-off command wants a buffer between every port and its logic
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getInst] setDoNotTouch 1
+    }
   }
   if { [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1 } {
     set tie [[lindex [$old_net getITerms] 0] getInst]

@@ -196,3 +196,58 @@ Records of the runs are beside this file.
      - 
      - 197,440 cells
      - top_routing.rst
+   * - top clock trunk, trials on the first pass's placement
+     - top
+     - 6cba10d (flow)
+     - clock tree
+     - -152.4
+     - -16,878
+     - not judged
+     - not run
+     - not run
+     - top registers at a mean of 391 ps at SS, slice pins at 159 ps
+     - top_clock_trunk.rst
+   * - slice on the outline of RTL freeze, ECO routed in its own session
+     - slice
+     - 1774f65 (RTL), 2cafe21 to aabc835 (flow)
+     - GDS, sign-off without record (SIGNOFF FAIL, 21 passed)
+     - -6.7
+     - -18.9
+     - +0.6 ps
+     - 0
+     - thousands from the ECO's own routing
+     - 25,101 um2 die, 6,008.5 um2 of cells
+     - slice_closure.rst
+   * - slice on the outline of RTL freeze, ECO routed by the route stage
+     - slice
+     - 1774f65 (RTL), c3963da (flow)
+     - GDS, recorded sign-off (SIGNOFF OPEN, 25 passed)
+     - -5.3
+     - -17.7
+     - -1.0 ps at FF
+     - 0
+     - 0
+     - 52.37% utilization, 39,376 cells
+     - slice_closure.rst
+   * - top on the clock trunk and the rebuilt slice
+     - top
+     - 1774f65 (RTL), 6cba10d to c3963da (flow)
+     - GDS of the assembled block, recorded sign-off
+     - -219.3
+     - -29,780
+     - -62.6 ps at SS
+     - 0
+     - see the record
+     - 34,146 own cells, 180,690 um2 die
+     - top_closure.rst
+   * - flat timing of the rebuilt block
+     - block
+     - the two levels above
+     - flat timing, both modes, SS and FF
+     - -430.6
+     - -83,112
+     - -98.6 ps at SS
+     -
+     -
+     - 191,650 cells
+     - top_closure.rst

@@ -1,13 +1,15 @@
 Slice closure on the frozen outline
 ===================================
 
-The slice of commit 1774f65 (RTL) was rebuilt from its floorplan with the flow
-of commit 2cafe21 on the outline derived at RTL freeze (die 193.680 x 129.600
-µm, 25,101 µm²), with the denser grid of the design plan (Static IR drop), an own
-clock buffer for each SRAM pin and an ECO stage on the routed database
-(``make final-slice``, 8 threads to the tree, 10 for routing). Its sign-off figures
-below come from ``signoff run signoff/plr_slice.toml -j 4`` with an output folder
-of its own, not yet the recorded run.
+The slice of commit 1774f65 (RTL) was rebuilt from its floorplan on the
+outline derived at RTL freeze (die 193.680 x 129.600 µm, 25,101 µm²), with the
+denser grid of the design plan (Static IR drop), an own clock buffer for each
+SRAM pin and an ECO stage on the routed database. The tree and the first route
+ran with the flow of commit 2cafe21 (``make final-slice``, 8 threads to the
+tree, 10 for routing). The ECO that stands ran with the flow of commit c3963da
+(``make gds-slice``, 6 threads beside the top's routing), and the recorded
+sign-off is ``signoff run signoff/plr_slice.toml --record -j 6`` on its result:
+SIGNOFF OPEN, 25 checks passed, with ir, slack and electrical open.
 
 Stages
 ------
@@ -90,19 +92,47 @@ Sign-off
 
 .. code-block:: text
 
-   PASS  clocks       (port register skew, which missed by 78 ps in the first pass)
-   OPEN  slack        setup/func/SS: -0.006679 ns, job_list_addr[24] to held_list_addr[24]; 6 of 15707 endpoints miss
-   OPEN  ir           drop/VSS: 0.54086 % (at most 0.5), 3.79 mV at sram_clkbuf_13
+   SIGNOFF OPEN plr_slice (not signed off): 25 passed; open: ir, slack, electrical
+   OPEN  slack        setup/func/SS: -0.005322 ns, job_list_addr[24] to held_list_addr[24]$_DFFE_PP_/D; 7 of 15707 endpoints miss, by 0.01767 ns in all
+                      hold/func/FF: -0.000984 ns, u_tri_queue.g_beat[1].meta[32] to u_rast_out.spare_tri[416]; 1 of 15707 endpoints miss
+   OPEN  ir           drop/VSS: 0.544 % (at most 0.5), 3.81 mV at sram_clkbuf_13 (83.862, 36.18)
    OPEN  electrical   port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0] ...
-   FAIL  lvs          gds/wires: 10 wires, vias or pins of the database are missing from the GDS
-   FAIL  routing      Min_Area/M2: 15367, Corner_Spacing/M3: 3083, ...
-   FAIL  drc          V1.M2.EN.2: 10845, M3.S.6: 1063, M2.S.6: 208, ...
+   PASS  clocks, routing, drc, lvs, equiv, rtl, gatesim, coverage, mutants and 16 more
 
-Hold passed at +0.57 ps, and the static drop of VDD passed. The scan
-enable slew of the first pass (91.9 ns) is gone, and the port register skew
-passes. Utilization is 25,101 µm² of die with 6,008.5 µm² of cells.
+.. list-table:: First pass against the rebuilt slice (sign-off figures)
+   :header-rows: 1
+   :widths: 40 30 30
 
-Three faults came from the ECO stage itself:
+   * - figure
+     - first pass (bbcc2c1)
+     - rebuilt (c3963da)
+   * - setup WNS at func SS
+     - -57.9 ps, 264 endpoints
+     - -5.3 ps, 7 endpoints
+   * - hold WNS at func FF
+     - -39.0 ps, 105 endpoints
+     - -1.0 ps, 1 endpoint
+   * - port register skew at SS
+     - 124.8 ps
+     - within 46.9 ps
+   * - scan enable slew
+     - 91.9 ns
+     - within limits
+   * - static drop VDD / VSS
+     - 1.13% / 0.99%
+     - within 0.5% / 0.544%
+   * - die
+     - 25,194 µm²
+     - 25,101 µm²
+   * - wire length
+     - 409,410 µm
+     - 387,640 µm
+   * - power (workload, TT)
+     - 89.6 mW
+     - 89.5 mW
+
+Three faults came from the ECO stage itself, and each was fixed before the
+run above:
 
 * Its first form ran the detailed router incrementally in the same session
   after ``global_route -end_incremental``. The router took every net's guide,
@@ -110,18 +140,34 @@ Three faults came from the ECO stage itself:
   and crashed with a segmentation fault. That ECO wrote nothing.
 * Its second form routed the whole level again in the same session, from a
   fresh global route. The router ended with no violations, but the sign-off
-  command's routing and drc checks found thousands of markers (M2 minimum area,
-  corner spacing, V1 enclosure) that the first pass's routing, done by the
-  flow's own route stage in a session of its own, did not have. The ECO now
-  writes ``eco/4_cts.odb`` and the flow's own route stage routes it in a
-  fresh session (commit of this record); that run is under way.
-* The GDS lacked 10 M2 wire ends of the database. The router ended those wires
-  with a stub shorter than half the wire width and without extension, which
-  KLayout's DEF reader joins into the segment before it, dropping that
-  segment's end cap. ``scripts/gds_stubs.py`` now puts those end caps back
-  (``make gds-slice``), 12 on this slice.
+  command's routing and drc checks found thousands of markers (15,367 of M2
+  minimum area, 10,845 of V1 enclosure by M2, corner spacing on M2 to M5) that
+  a routing by the flow's own route stage in a session of its own does not
+  have. The ECO now writes ``eco/4_cts.odb`` and the flow's route stage
+  routes it afresh. With that, routing and drc pass.
+* The GDS of the second form lacked 10 M2 wire ends of the database. The
+  router had ended those wires with a stub shorter than half the wire width
+  and without extension, which KLayout's DEF reader joins into the segment
+  before it, dropping that segment's end cap. ``scripts/gds_stubs.py`` puts
+  such end caps back (``make gds-slice``). The final routing has none.
+
+The ECO's threshold swaps took setup to +0.6 ps and the final report of the
+flow read +4.9 ps, with the flow's extraction. The sign-off command's
+extraction reads 7 endpoints up to 5.3 ps short, all from the ``job_*``
+input ports at their 550 ps budget. Hold was repaired to zero without margin
+and one endpoint misses by 1 ps at FF.
 
 The ``scan_out`` ports are driven by the last flop of each chain without a
-port buffer. Ports are buffered before the scan stitch, when ``scan_out`` is
-still tied low, and the stitch connects the flop straight to the port. This
-was so in the first pass too.
+port buffer, as in the first pass. The synthesized buffers of the tied ports
+are gone by the time of the stitch, which then connects the flop straight to
+the port. ``flow/scan_stitch.tcl`` now gives each such port a buffer of its
+own that repair may not remove; the slice has not been rebuilt with it.
+
+The static drop of VSS stands at 0.544%, at the BUFx12 that clocks a tag
+register file. The own SRAM clock buffers switch every cycle into 25 fF and
+sit beside the register files' own current.
+
+Cells by class at each stage are in ``make cell-classes``: 32,133 cells at
+synthesis, 43,350 after the tree (3,975 taps, 2,444 repair buffers, 1,189 port
+buffers, 1,712 clock tree cells and 4,299 hold buffers) and 43,351 at the end,
+fillers left out.

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_master [[ord::get_db] findMaster $::env(PLR_TRUNK_BUFFER)]
 set ::trunk_segment [expr { $::env(PLR_TRUNK_SEGMENT) * $dbu }]
+set ::trunk_buffers {}
 set clk_net [[$block findBTerm clk] getNet]
 
 proc pin_centre { iterm } {
@@ -23,7 +24,7 @@ proc trunk_buffer { name input x y } {
   [$inst findITerm Y] connect $net
   $inst setLocation [expr { int($x) }] [expr { int($y) }]
   $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
+  lappend ::trunk_buffers $inst
   return $net
 }
 
@@ -154,6 +155,14 @@ foreach inst [$block getInsts] {
 
 puts "clock_trunk: slice pins at x [lmap x $pin_x { format %.1f [expr { $x / double($dbu) }] }] um,\
   trunk at y [format %.1f [expr { $trunk_y / double($dbu) }]] um, [llength $clock_nets] nets for the tree builder"
+# The buffers take their supplies before they are marked as not to be
+# touched, since global_connect skips such cells (the first routed top had
+# 50 trunk buffers on no supply net)
+global_connect
+foreach inst $::trunk_buffers {
+  $inst setDoNotTouch 1
+}
+
 # The tree builder splits -clk_nets at spaces and takes each name as it is.
 # Its repair of long clock wires is left out, since it would buffer the
 # trunk's branches one by one and break their symmetry.

@@ -4,65 +4,74 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 ![The routed top level: four slices in a row above the spine, with the index cache SRAMs at the spine's centre](doc/images/plr_top.routed.png)
 
-The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS, on M2 to M6.
+The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The design is not signed off.** Both levels have been taken to GDS once, and the sign-off command has run every check on each. The RTL is frozen at commit 1774f65. The misses of this first pass, with their figures, stand in `signoff/pending`: timing at both levels (no repair has run on the routed databases yet, and the top's clock tree is not balanced), the slice's port register skew, the slice's unbuffered scan enable, and the static IR drop. Two rows, `equiv` and `rtl` at the top, mark a limit of the sign-off command rather than of the design: its `[[inserted]]` table can name only ports, so the slice scan inputs that the top's own scan stitch rewires are compared as macro inputs. The scan shift simulation (`make scan-shift`) stands in for them.
+**The design is not signed off.** The RTL is frozen at commit 1774f65. Both levels have been rebuilt on the closure flow (slice outline of RTL freeze, own clock trunk at the top, denser power grids, own SRAM clock buffers, an ECO stage on the routed database) and signed off with `--record`; every remaining miss, with its figure and cause, stands in `signoff/pending` and in the section Release status below. `make signoff` has not yet run end to end from a clean checkout.
 
 ## Targets and results
 
-Each figure names the run that made it. Routed figures are the sign-off command's, on its own extraction; figures that rest on the typical-only SRAM views are estimates.
+Each figure names the run that made it. "Slice sign-off" is `signoff run signoff/plr_slice.toml --record` on the slice of flow commit c3963da (SIGNOFF OPEN, 25 checks passed), and "top sign-off" is `signoff run signoff/plr_top.toml --record` on the top of flow commit 6cba10d built on that slice (run records Slice closure on the frozen outline and Top closure on the clock trunk). The own checks ran on the same databases, with the sign-off command's extraction for the slice and the flow's for the top. Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -57.9 ps (264 endpoints), hold -39.0 ps at FF | slice sign-off, RTL 1774f65, flow of bbcc2c1 before its scan enable repair |
-| main clock, top | as above | setup -452.8 ps (1,696 endpoints), hold -786.3 ps at SS | top sign-off, d744ce3 flow |
-| flat timing across both levels | met in both modes at SS and FF | setup -589.9 ps at func SS, hold -933.5 ps at SS and -560.5 ps at FF | `make flat-timing`, d744ce3 flow, top parasitics from the flow's extraction |
-| slice port budgets in four places | met | 49 budget items missed, for example `ireq_ready` at 1,105.6 ps against 640 ps | `make port-budgets`, d744ce3 flow, top parasitics from the flow's extraction |
-| peak throughput | 4 triangles a cycle | 4.0, over 2,000 cycles of the `+test=workload` run | bench, both sign-off runs |
-| fill latency | at most 5 cycles, equal for every slice | 2 cycles at every slice | latency bench, 24 seeds, this commit's RTL |
-| index round trip on a hit | at most 7 cycles | 4 to 7 cycles | latency bench, 24 seeds |
+| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -5.3 ps (7 endpoints, from `job_*` inputs), hold -1.0 ps at FF (1 endpoint) | slice sign-off |
+| main clock, top | as above | setup -219.3 ps (392 endpoints), hold -62.6 ps at SS and -51.5 ps at FF; no ECO on the routed top in this pass | top sign-off |
+| flat timing across both levels | met in both modes at SS and FF | setup -430.6 ps at func SS (fill centre to slice 3), hold -98.6 ps at SS and -77.8 ps at FF; the first pass had -589.9, -933.5 and -560.5 ps | `make flat-timing` |
+| slice port budgets in four places | met | 45 budget items missed, for example `fill_data[17]` at 973.3 ps against 550 ps at slice 3 | `make port-budgets` |
+| clocks | port register skew at most 46.9 ps | slice passes; top 83.0 ps at SS, and 13 clock pins at 189.8 ps of slew at TT | both sign-off runs |
+| insertion delay | top registers balanced to the slices' registers | mean at SS: top 839.6 ps, slices 767.9 to 816.3 ps; the top's registers spread over 312 ps | `make clock-report` |
+| memory clock lead | each memory ahead of its registers | slice 0.0 to 69.9 ps at SS, -15.9 to 43.4 ps at FF (record SRAMs late at FF) | `make clock-report` |
+| peak throughput | 4 triangles a cycle | 4.0 | bench, slice sign-off |
+| fill latency | at most 5 cycles, equal for every slice | 2 cycles at every slice | latency bench, 24 seeds |
+| index round trip on a hit | at most 7 cycles | 4 to 7 cycles; a line fill waits at most 303 cycles, 51 in the directed run | latency bench and fill-wait run |
 | feedthrough latency | at most 7 cycles | 4 cycles | latency bench, 24 seeds |
-| slice outline | 3:2 at 52% utilization | die 194.4 x 129.6 um, 51.8%; the frozen netlist gives 193.806 x 129.60 um (25,117 um2) at 52% | `make utilization`, slice sign-off |
-| slice cells | estimate 26,000, ceiling 52,000 | 32,133 at synthesis | slice sign-off |
-| top's own cells | estimate 14,000, ceiling 28,000 | 22,624 at synthesis | top sign-off |
-| placed cells, whole block | about 118,000 | 197,440 after routing (39,186 a slice, 40,696 at the top), fillers, taps and decaps left out | `make slvt-share` |
-| SLVT share | at most 35% of cells | slice 4.4%, top 12.0%, block 6.0% of routed cells | `make slvt-share` |
-| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice 1.13% VDD, 0.99% VSS; top 6.49% VDD, 6.88% VSS | both sign-off runs (estimate: typical-only SRAM power) |
-| routing | DRC and LVS clean, no overflow | 0 DRC at both levels, no global-route overflow, LVS and DRC checks pass at both levels | both sign-off runs |
-| scan | full scan, 8 chains a slice, 8 at the top | every chain shifts: slice 907 or 908 flops, top 4,383 to 4,388 through slices 0 to 3 | `make scan-shift`, final netlists |
-| power | reported | slice 89.6 mW, top 424.6 mW for the block (workload run, typical corner) | both sign-off runs (estimate) |
-| coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | both sign-off runs |
+| slice outline | 3:2 at 52% utilization, die at most 25,118 um2 | die 193.68 x 129.60 um, 25,101 um2; 52.37% used | slice sign-off, `make utilization` |
+| cells | about 118,000 placed in the block | 191,650 (39,376 a slice, 34,146 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,624 at the top at synthesis | `make slvt-share`, `make cell-classes` |
+| SLVT share | at most 35% | slice 4.75%, top 14.21%, block 6.43% | `make slvt-share` |
+| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice VDD within 0.5%, VSS 0.544%; the top's analysis could not count its 50 trunk buffers, which are on no supply net | both sign-off runs |
+| routing | DRC and LVS clean, no overflow | slice: routing, drc and lvs pass; top: routing and lvs pass, global routing without overflow (11.7%) | both sign-off runs |
+| equivalence | netlists equal to the RTL | equiv and rtl pass at both levels | both sign-off runs |
+| scan | full scan, 8 chains a slice, 8 at the top | every chain shifts: slice 907 or 908 flops, top 4,383 to 4,388 through slices 0 to 3 and then the top's own flops | `make scan-shift` |
+| power | reported | slice 89.5 mW (workload, typical corner) | slice sign-off (estimate) |
+| coverage | 90% of lines and branches | 100% of lines and 99.7% of branches | slice sign-off |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow and the sign-off routing check | both sign-off runs |
-
-The block has far more cells after routing than the specification's estimate of about 118,000: the top's own logic grows from 22,624 cells at synthesis to 40,696, mostly buffers on its long spine wires and at its ports, and each slice from 32,133 to 39,186. The run records in `runs/` give the causes behind these figures, and `runs/README.rst` holds the table of runs.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone took 26 minutes on 3 jobs beside two routing runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, about 21 minutes |
+| `make ci` | the landing checks |
 | `make model` | the Murphi models of the vertex cache (needs the Debian package `rumur`) |
 | `make place-slice`, `make place-top` | synthesis, scan, floorplan, power grid and global placement of each level |
-| `make final-slice`, `make final-top` | clock tree, routing, fill and GDS; the top's GDS is the assembled block |
+| `make final-slice`, `make final-top` | clock tree, routing, the ECO stage, fill and GDS; the top's GDS is the assembled block |
+| `make gds-slice`, `make gds-top` | the GDS with the wire ends that the DEF reader drops put back (`scripts/gds_stubs.py`) |
 | `make handoff` (also `make`) | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` at each level with `--record`, and the project's own checks; it ends with `SIGNOFF ALL PASS` only when all pass |
-| `make checks` | the project's own checks: flat timing across both levels, the slice's port budgets in its four places, clock skew and insertion delay, SLVT share, the sum of both levels' static drop, and slice utilization |
+| `make signoff` | every level to GDS, then `signoff` at each level with `--record`, the simulations and the project's own checks; it ends with `SIGNOFF ALL PASS` only when all pass |
+| `make checks` | the project's own checks: flat timing across both levels, the slice's port budgets in its four places, clock insertion, skew and memory clock lead, SLVT share, the sum of both levels' static drop, and slice utilization |
+| `make cell-classes`, `make bus-plan`, `make model-compare` | cells by class at every stage, the bus plan tables, and the slice timing model against flat timing |
 | `make scan-shift` | the scan shift simulation through every chain of both levels |
-| `make -C tests/latency` | the fill, index and feedthrough latencies over 24 seeds, and the four-state reset simulation in Icarus |
+| `make -C tests/latency` | the fill, index and feedthrough latencies over 24 seeds, the fill-wait run, and the four-state reset simulation in Icarus |
 | `make pictures` | the layout pictures in `doc/images` |
 
-A full build of both levels to GDS took about three hours on 8 to 10 threads in this session, most of it in detailed routing (76 minutes for the slice, 44 for the top), and the two sign-off runs another hour. `make signoff` has not yet been run end to end from a clean checkout.
+On this machine the slice took 11 minutes from floorplan to placement, 2 for the tree, 3 for global routing and 36 for detailed routing on 10 threads; its ECO routing took about an hour on 6 threads beside the top's. The top took about 15 minutes to placement, 6 for the tree, 3 for global routing and 44 for detailed routing on 12 threads. The slice's sign-off run took 15 minutes on 6 jobs; the top's run took about 40 minutes on 8, most of it in its drc check.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module and, for `make model`, rumur. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed.
+
+## Release status
+
+Neither level is signed off, and no release has been made. The slice's sign-off says OPEN: setup misses by 5.3 ps at 7 input-port endpoints, hold by 1.0 ps at one endpoint, VSS drops 0.544% against 0.5% at an SRAM clock buffer, and the eight `scan_out` ports are driven without a port buffer. The top's sign-off says FAIL: its trunk buffers are on no supply net (grid, and the static drop cannot be counted), it has no repair on its routed database in this pass, and its port registers and 13 clock pins miss their skew and slew limits. Flat timing misses setup by 430.6 ps, mostly on the fill bus from its centre station to slice 3, and the slice's port budgets miss in 45 places.
+
+The flow was changed after these runs and the levels have not been rebuilt with it: the trunk buffers get their supplies before they are marked, each `scan_out` port gets a kept buffer, and the top's ECO routes again through the flow's own route stage. A plain `make` rebuilds both levels with these changes, since the stages' keys follow their inputs. `signoff/pending` lists every miss with its figure and cause.
 
 ## Documents
 
 | document | contents |
 |---|---|
-| `doc/plan.rst` | the design plan: specification, floorplan, clocking and budgets |
+| `doc/plan.rst` | the design plan: specification, floorplan, clocking, static drop and budgets |
 | `doc/interface.rst` | ports, memory formats, registers, latencies and ordering rules |
+| `doc/integration.rst` | what chip integration needs to place and time the block |
 | `doc/slice.rst` | the slice's internal units and links |
 | `doc/design_review.rst` | the review findings and what covers each |
 | `doc/model_check.rst` | the Murphi models and their results |
