@@ -44,17 +44,16 @@ a multiple of 0.432 µm (8 sites) and the core height up to whole row pairs of
      - 193.680 x 129.600 µm, held by the slice's flow since commit 2cafe21
    * - block die
      - 828.792 x 218.700 µm (181,257 µm²)
-     - to be filled (the formula gives 826.200 x 218.700 µm for the held
-       slice die)
+     - 826.200 x 218.700 µm (180,690 µm²)
    * - core
      - 827.712 x 217.620 µm, 0.54 µm in from the die
-     - to be filled
+     - 825.120 x 217.620 µm, 0.54 µm in from the die
    * - slice origins (x, y)
      - 10.560, 214.944, 419.376 and 623.760 µm, all at y = 80.640 µm
-     - to be filled
+     - 10.560, 214.224, 417.936 and 621.600 µm, all at y = 80.640 µm
    * - blockage in the LEF
      - M1 to M9 over the whole die
-     - to be filled
+     - not written: the top's views were not rebuilt in this pass
 
 The chip routes nothing over the block. Its signals use M1 to M7, with M7
 alone crossing the slices, and M8 and M9 carry only the supply.
@@ -178,14 +177,16 @@ that the trunk feeds. The trunk is built before the tree stage by
    * - trunk line
      - 6 µm below the slices' clock pins
    * - stages to the register roots, to the gate roots
-     - 4 and 2 buffers
+     - 6 and 3 buffers
    * - tree buffers below the roots
      - BUFx4, BUFx8 and BUFx12, LVT, estimated and routed on M5
 
-The trunk has not been built yet. The first pass used the tree builder alone,
-which put the slices and the clock gates on one tree and delayed the register
-tree to meet them, and the top's registers came out far from the slices'. The
-figures below show that spread. The trunk's figures are to be filled.
+The first pass used the tree builder alone, which put the slices and the clock
+gates on one tree and delayed the register tree to meet them, and the top's
+registers came out far from the slices'. The rebuilt top has the trunk (run
+record Top closure on the clock trunk). Its figures below come from
+``make clock-report`` on the routed levels, with the flow's extraction for the
+top; TT and ``clk_axi`` were not reported there.
 
 .. list-table:: Clock insertion delay at the registers
    :header-rows: 1
@@ -196,22 +197,22 @@ figures below show that spread. The trunk's figures are to be filled.
      - final run
    * - mean ``clk`` arrival at the top's own registers, SS / TT / FF
      - 979.2 / 746.9 / 614.4 ps
-     - to be filled
+     - 839.6 / not reported / 574.6 ps
    * - mean ``clk`` arrival at each slice's registers in place, SS / FF
      - 779.6 to 807.9 / 489.3 to 530.3 ps
-     - to be filled
+     - 767.9 to 816.3 / 513.3 to 552.8 ps
    * - spread of the top's own registers at SS
      - 782.0 ps
-     - to be filled
+     - 312.0 ps
    * - mean ``clk_axi`` arrival at its registers, SS / TT / FF
      - 1,645.7 / 1,243.3 / 1,010.4 ps
-     - to be filled
+     - not reported
    * - worst port register against the ``clk`` mean at SS, allowed 46.9 ps
      - 98.9 ps (276 of 357 port registers over)
-     - to be filled
+     - 83.0 ps (266 of 359 port registers over)
    * - ``clk`` pin capacitance in the Liberty view, SS
      - 8.76 fF
-     - to be filled
+     - 6.99 fF
 
 The means at the top's registers and at ``clk_axi`` are the sign-off
 command's. The slices' means and the spread come from ``make clock-report``
@@ -278,8 +279,8 @@ port path has that uncertainty taken out already (see `Port budgets`_).
 of ``clk_axi`` at its registers, which lie behind the divider's clock gate.
 The chip's 533 MHz clock must reach the AXI4-Lite master balanced to that
 mean, not to the ``clk`` mean. In the first pass the two were 666.5 ps apart
-at SS. The trunk puts the gate roots two stages ahead of the register roots
-to close that gap, and the final figure is to be filled.
+at SS. The rebuilt top's clock report did not report ``clk_axi``, so its gap
+is not measured yet.
 
 The divider and ``clk_axi_en``
 ------------------------------
@@ -453,16 +454,16 @@ so every power figure here is an estimate.
      - final run
    * - block power, workload at TT
      - 424.6 mW
-     - to be filled
+     - 424.7 mW
    * - of which each slice
      - 89.6 mW
-     - to be filled
+     - 89.5 mW
    * - of which the top's own cells and SRAMs
      - 66.4 mW
-     - to be filled
+     - 66.6 mW
    * - current in ``VDD`` and out of ``VSS`` (power / 0.7 V)
      - 607 mA
-     - to be filled
+     - 607 mA
 
 Grid
 ----
@@ -554,8 +555,11 @@ pads off the straps needs a new drop analysis.
      - 6.88% (48.1 mV)
      - 7.87% (55.0 mV)
 
-The sum adds each level's worst point, so it is an upper bound. The final
-run's figures are to be filled. In the first pass the worst drop lay inside
+The sum adds each level's worst point, so it is an upper bound. In the
+rebuilt slice VDD drops under 0.5% and VSS 0.544%. The rebuilt top's analysis
+could not count the current of its 50 clock trunk buffers, which are on no
+supply net, so it has no figure yet; a trial of its grid on the first pass's
+database read 2.09% (design plan, Static IR drop). In the first pass the worst drop lay inside
 the slice outlines, where each slice draws about 90 mW, and the top's M7 to M9
 grid and its joins to the slices' pins need more metal (run record Top routing
 and first sign-off).
@@ -642,7 +646,8 @@ let it settle at every flop before the next edge, and capture with the shift
 clock, since no at-speed capture is constrained. In the first pass the slices'
 ``scan_en`` pins had a slew of up to 7.1 ns at SS, because the slice's own
 scan enable was not buffered. The slice's flow buffers it since commit
-bbcc2c1, and the final run's figure is to be filled. ``shift`` mode is timed
+bbcc2c1, and in the rebuilt slice the sign-off command's slew check passes.
+``shift`` mode is timed
 at 10 ns with every port's functional delay on ``clk``.
 
 
@@ -652,10 +657,10 @@ What was not checked
 These items are open for the chip. The first pass's misses are listed with
 their figures in ``signoff/pending``.
 
-* The top's clock trunk, the new scan order and the repair stage on the
-  routed top have not run. Every top figure in this note is from the first
-  pass, whose tree was not balanced, and every field marked *to be filled*
-  is still empty.
+* The rebuilt top has the clock trunk and the new scan order, but no repair
+  on its routed database, and its trunk buffers are on no supply net. Its
+  sign-off figures are in the run record Top closure on the clock trunk and
+  in ``signoff/pending``. The top's timing views were not written again.
 * ``make signoff`` has not run end to end from a clean checkout.
 * First-pass timing misses at the top: setup -452.8 ps and hold -786.3 ps at
   SS, port register skew of 98.9 ps against 46.9 ps, clock pin slew of
@@ -718,5 +723,7 @@ Runs quoted
        of ``make place-top``
      - RTL 1774f65, flow d744ce3
    * - final run
-     - ``make signoff``
-     - to be filled
+     - the recorded sign-off runs of the rebuilt levels, ``make checks`` and
+       ``make scan-shift`` (run records Slice closure on the frozen outline
+       and Top closure on the clock trunk)
+     - RTL 1774f65, flow c3963da

@@ -67,3 +67,69 @@ pins and the static drop analysis cannot count their current. The GDS is
 connected (lvs passes), since the buffers' rails abut the row rails.
 ``flow/plr_top/clock_trunk.tcl`` now connects them first; the top has not been
 rebuilt with it.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL plr_top (not signed off): 23 passed; failed: grid; open: ir, slack, clocks, electrical, levels
+   FAIL  grid         pins: 100 supply pins are on no net of their kind: clk_region1_gates_3/VDD ...
+   OPEN  slack        setup/func/SS: -0.21928 ns, u_fill_bus/fill_data[17] to u_slice3/fill_data[17]; 392 of 15583 endpoints miss
+                      hold/func/SS: -0.062571 ns, fab_rsp_data[157] to u_fill_bus/table_fill_data[157]; 27 endpoints
+                      hold/func/FF: -0.051479 ns, u_irsp_xbar/g_slice[3].near_retry to g_bank[3].u_bank/fill_set[2]/SI; 397 endpoints
+   OPEN  clocks       port_skew/func/SS/clk: 0.083012 ns (at most 0.046875); slew/func/TT: 189.84 ps (at most 60), 13 pins
+   OPEN  electrical   slew/func/SS: 214 pins over; worst u_irsp_xbar/_3237_/Y 0.5048 ns (at most 0.32)
+   OPEN  ir           the current of clk_region1_gates_3 ... and 47 more cannot be counted
+   OPEN  levels       plr_slice: no run of its own has judged this GDS
+   PASS  equiv, rtl, lvs, drc, routing, gatesim, coverage, mutants and 15 more
+
+The ``equiv`` and ``rtl`` checks pass, which the first pass failed on
+``u_slice0/scan_in[7:0]``: every slice scan input keeps its RTL driver, and the
+scan shift simulation passes on all eight chains (4,383 to 4,388 flops, the
+slices first). The levels check ran in the first second of the run, while the
+slice's second recorded run, started a few seconds before, had emptied the
+slice's report, so it found no judgement of the slice's GDS; that slice run
+ended SIGNOFF OPEN on the same GDS.
+
+.. list-table:: First pass against the rebuilt top (sign-off figures)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - first pass (d744ce3)
+     - rebuilt
+   * - setup WNS at func SS
+     - -452.8 ps, 1,696 endpoints
+     - -219.3 ps, 392 endpoints
+   * - hold WNS
+     - -786.3 ps at SS, -477.3 ps at FF
+     - -62.6 ps at SS, -51.5 ps at FF
+   * - port register skew at SS
+     - 98.9 ps
+     - 83.0 ps
+   * - clock pin slew at TT
+     - 213.6 ps, 13 pins
+     - 189.8 ps, 13 pins
+   * - equiv and rtl
+     - fail on u_slice0/scan_in
+     - pass
+   * - own cells after routing, fillers, taps and decaps left out
+     - 40,696
+     - 34,146
+   * - hold buffers
+     - 10,777
+     - 4,421
+   * - power of the top's own cells and SRAMs
+     - 66.4 mW
+     - 66.6 mW
+
+Flat timing (``make flat-timing``, the flow's extraction for the top) reads
+setup -430.6 ps at func SS, worst from the fill bus's centre station to slice
+3, and hold -98.6 ps at SS and -77.8 ps at FF. The placer put the centre
+station's cells around x = 180 µm, where the plan has the spine's centre, so
+the hop to slice 3 runs about 550 µm. The clock report puts the top's registers
+at a mean of 839.6 ps at SS against the slices' 767.9 to 816.3 ps. Routed, the
+trunk reaches slices 0 and 1 about 48 ps after slices 2 and 3, and the slice's
+own tree came out 317 ps deep against the 227 ps of its placement estimate, to
+which the top's stages were set.

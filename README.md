@@ -29,10 +29,10 @@ Each figure names the run that made it. "Slice sign-off" is `signoff run signoff
 | cells | about 118,000 placed in the block | 191,650 (39,376 a slice, 34,146 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,624 at the top at synthesis | `make slvt-share`, `make cell-classes` |
 | SLVT share | at most 35% | slice 4.75%, top 14.21%, block 6.43% | `make slvt-share` |
 | static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice VDD within 0.5%, VSS 0.544%; the top's analysis could not count its 50 trunk buffers, which are on no supply net | both sign-off runs |
-| routing | DRC and LVS clean, no overflow | slice: routing, drc and lvs pass; top: routing and lvs pass, global routing without overflow (11.7%) | both sign-off runs |
+| routing | DRC and LVS clean, no overflow | routing, drc and lvs pass at both levels (the top's drc on the assembled block's GDS); global routing without overflow (top 11.7%) | both sign-off runs |
 | equivalence | netlists equal to the RTL | equiv and rtl pass at both levels | both sign-off runs |
 | scan | full scan, 8 chains a slice, 8 at the top | every chain shifts: slice 907 or 908 flops, top 4,383 to 4,388 through slices 0 to 3 and then the top's own flops | `make scan-shift` |
-| power | reported | slice 89.5 mW (workload, typical corner) | slice sign-off (estimate) |
+| power | reported | 424.7 mW for the block: 89.5 mW a slice and 66.6 mW at the top (workload, typical corner) | both sign-off runs (estimate) |
 | coverage | 90% of lines and branches | 100% of lines and 99.7% of branches | slice sign-off |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow and the sign-off routing check | both sign-off runs |
 
@@ -55,7 +55,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make -C tests/latency` | the fill, index and feedthrough latencies over 24 seeds, the fill-wait run, and the four-state reset simulation in Icarus |
 | `make pictures` | the layout pictures in `doc/images` |
 
-On this machine the slice took 11 minutes from floorplan to placement, 2 for the tree, 3 for global routing and 36 for detailed routing on 10 threads; its ECO routing took about an hour on 6 threads beside the top's. The top took about 15 minutes to placement, 6 for the tree, 3 for global routing and 44 for detailed routing on 12 threads. The slice's sign-off run took 15 minutes on 6 jobs; the top's run took about 40 minutes on 8, most of it in its drc check.
+On this machine the slice took 11 minutes from floorplan to placement, 2 for the tree, 3 for global routing and 36 for detailed routing on 10 threads; its ECO routing took about an hour on 6 threads beside the top's. The top took about 15 minutes to placement, 6 for the tree, 3 for global routing and 44 for detailed routing on 12 threads. The slice's sign-off run took 15 minutes on 6 jobs; the top's run took 35 minutes on 8, most of it in its drc check.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module and, for `make model`, rumur. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed.
 
