@@ -171,9 +171,11 @@ placement or routing exists yet.
        * the project's sum of both levels' drops for each rail
      - open: in the rebuilt slice VDD passes and VSS drops 0.544% at an SRAM
        clock buffer (run record Slice closure on the frozen outline); the
-       rebuilt top's analysis could not count its trunk buffers, which were on
-       no supply net (run record Top closure on the clock trunk). The first
-       routed pass dropped 1.13% in the slice and 6.49% at the top.
+       rebuilt top's recorded analysis could not count its trunk buffers,
+       which were on no supply net; with their supplies connected in a copy of
+       the database the top drops 2.09% on VDD and 2.37% on VSS (run record Top
+       closure on the clock trunk). The first routed pass dropped 1.13% in the
+       slice and 6.49% at the top.
    * - R8
      - The spine cannot carry the east-west buses past the index banks. In a
        50 µm spine the 42 µm SRAMs block M1 to M4 and leave about 166 M4 tracks

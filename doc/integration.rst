@@ -558,8 +558,8 @@ pads off the straps needs a new drop analysis.
 The sum adds each level's worst point, so it is an upper bound. In the
 rebuilt slice VDD drops under 0.5% and VSS 0.544%. The rebuilt top's analysis
 could not count the current of its 50 clock trunk buffers, which are on no
-supply net, so it has no figure yet; a trial of its grid on the first pass's
-database read 2.09% (design plan, Static IR drop). In the first pass the worst drop lay inside
+supply net. With their supplies connected in a copy of the database it reads
+2.09% on VDD and 2.37% on VSS (run record Top closure on the clock trunk). In the first pass the worst drop lay inside
 the slice outlines, where each slice draws about 90 mW, and the top's M7 to M9
 grid and its joins to the slices' pins need more metal (run record Top routing
 and first sign-off).

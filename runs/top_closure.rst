@@ -133,3 +133,10 @@ at a mean of 839.6 ps at SS against the slices' 767.9 to 816.3 ps. Routed, the
 trunk reaches slices 0 and 1 about 48 ps after slices 2 and 3, and the slice's
 own tree came out 317 ps deep against the 227 ps of its placement estimate, to
 which the top's stages were set.
+
+A copy of the routed database with the trunk buffers' supplies connected
+(``global_connect`` after clearing their do-not-touch mark) was judged by
+``signoff run`` with ``--only grid,ir`` and its own output folder. The grid
+check passes, and the static drop is 2.09% on VDD and 2.37% on VSS, within the
+top's 2.5%. With the slice's 0.544% on VSS the block's sum is under 2.91%. This
+was a diagnostic run, not the recorded one.

@@ -28,7 +28,7 @@ Each figure names the run that made it. "Slice sign-off" is `signoff run signoff
 | slice outline | 3:2 at 52% utilization, die at most 25,118 um2 | die 193.68 x 129.60 um, 25,101 um2; 52.37% used | slice sign-off, `make utilization` |
 | cells | about 118,000 placed in the block | 191,650 (39,376 a slice, 34,146 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,624 at the top at synthesis | `make slvt-share`, `make cell-classes` |
 | SLVT share | at most 35% | slice 4.75%, top 14.21%, block 6.43% | `make slvt-share` |
-| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice VDD within 0.5%, VSS 0.544%; the top's analysis could not count its 50 trunk buffers, which are on no supply net | both sign-off runs |
+| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice VDD within 0.5%, VSS 0.544%; the top's recorded analysis could not count its 50 trunk buffers, which are on no supply net, and with their supplies connected in a copy of the database it reads 2.09% on VDD and 2.37% on VSS | both sign-off runs; `signoff run --only grid,ir` on the patched copy |
 | routing | DRC and LVS clean, no overflow | routing, drc and lvs pass at both levels (the top's drc on the assembled block's GDS); global routing without overflow (top 11.7%) | both sign-off runs |
 | equivalence | netlists equal to the RTL | equiv and rtl pass at both levels | both sign-off runs |
 | scan | full scan, 8 chains a slice, 8 at the top | every chain shifts: slice 907 or 908 flops, top 4,383 to 4,388 through slices 0 to 3 and then the top's own flops | `make scan-shift` |
