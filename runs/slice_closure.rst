@@ -161,7 +161,9 @@ The ``scan_out`` ports are driven by the last flop of each chain without a
 port buffer, as in the first pass. The synthesized buffers of the tied ports
 are gone by the time of the stitch, which then connects the flop straight to
 the port. ``flow/scan_stitch.tcl`` now gives each such port a buffer of its
-own that repair may not remove; the slice has not been rebuilt with it.
+own that repair may not remove; the slice has not been rebuilt with it to the end.
+The placement of a clean clone at commit d51e67f (``make ci``) has each
+``scan_out`` port driven by its own ``BUFx2`` marked as not to be touched.
 
 The static drop of VSS stands at 0.544%, at the BUFx12 that clocks a tag
 register file. The own SRAM clock buffers switch every cycle into 25 fF and
