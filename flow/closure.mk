@@ -21,6 +21,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # alone, so repair keeps a margin of 10 ps (in the SDC's unit, ps)
 export HOLD_SLACK_MARGIN = 10
 
+# The ECO on the routed database swaps thresholds on paths with less than
+# 10 ps of setup slack and repairs hold to 4 ps (both in ps), since the
+# sign-off extraction reads a few picoseconds worse than the flow's
+export PLR_ECO_SETUP_MARGIN = 10
+export PLR_ECO_HOLD_MARGIN = 4
+
 # Global routing. Repair after global routing is skipped: on the slice,
 # repair_design re-routed the net globally after every repeater it placed,
 # and one net had held it for over 30 minutes when it was stopped. Timing

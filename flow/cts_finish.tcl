@@ -47,7 +47,7 @@ foreach entry $buffers {
 }
 puts "cts_finish: [llength $buffers] tree buffers, [llength $leaves] leaves"
 
-# Each SRAM clock pin gets a buffer of its own, placed at the pin, whose
+# Each SRAM clock pin gets a buffer of its own, whose
 # input joins the tree PLR_SRAM_TAP_STAGES buffers above the input of the
 # leaf buffer nearest to the pin. The SRAM is then clocked ahead of the
 # registers around it, which gives its inputs hold margin that would
@@ -71,6 +71,44 @@ proc plr_input_net { inst } {
     }
   }
   return ""
+}
+
+# The buffer stands a quarter of the way from the tap net's driver towards
+# the SRAM pin, and so drives the long wire itself. Placed at the pin, the
+# record SRAMs' buffers took 60 to 90 um of input wire from the tap net and
+# were clocked up to 15.9 ps after their registers at FF, and the legalizer
+# put them in the short rows between the macros, where their supply current
+# made the slice's worst static drop (0.544% on VSS). A site inside a macro
+# or within 5 um of one steps back towards the driver.
+proc plr_in_macro { x y } {
+  set margin [expr { 5 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+         && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc plr_sram_buffer_site { tap_net x y } {
+  set driver [plr_driver $tap_net]
+  if { $driver eq "" } {
+    return [list $x $y]
+  }
+  lassign [$driver getLocation] dx dy
+  foreach share { 0.25 0.2 0.15 0.1 0.05 0 } {
+    set sx [expr { round($dx + $share * ($x - $dx)) }]
+    set sy [expr { round($dy + $share * ($y - $dy)) }]
+    if { ![plr_in_macro $sx $sy] } {
+      return [list $sx $sy]
+    }
+  }
+  return [list $dx $dy]
 }
 
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -107,12 +145,14 @@ foreach pin $::plr_sram_clock_pins {
   [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x $y
+  lassign [plr_sram_buffer_site $tap_net $x $y] bx by
+  $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
   incr tap_index
-  puts [format "cts_finish: %s/%s buffered by %s on %s, nearest leaf %s %.1f um away" $inst_name $pin_name \
-    [$buffer getName] [$tap_net getName] [[lindex $best 0] getName] \
-    [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+  puts [format "cts_finish: %s/%s buffered by %s on %s, nearest leaf %s %.1f um away, buffer %.1f um from the pin" \
+    $inst_name $pin_name [$buffer getName] [$tap_net getName] [[lindex $best 0] getName] \
+    [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] \
+    [expr { (abs($bx - $x) + abs($by - $y)) / double([$block getDbUnitsPerMicron]) }]]
 }
 # The new buffers take the supply of every other cell
 global_connect

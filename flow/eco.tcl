@@ -38,12 +38,16 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Setup first by threshold voltage alone. An LVT cell on a failing path
-# takes its SLVT twin, which has the same layout, so its wires stay.
+# Setup first by threshold voltage alone. An LVT cell on a path with less
+# than PLR_ECO_SETUP_MARGIN of slack takes its SLVT twin, which has the same
+# layout, so its wires stay. The margin covers the difference between the
+# flow's extraction and the sign-off command's, which read the slice's
+# input paths up to 10 ps worse after the first ECO (run record Slice
+# closure on the frozen outline).
 proc eco_vt_round { } {
   set db [ord::get_db]
   set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $::env(PLR_ECO_SETUP_MARGIN)] {
     foreach pin [[$path_end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if { $inst eq "NULL" || [$inst isDoNotTouch] } {
@@ -72,11 +76,12 @@ for { set round 1 } { $round <= 5 } { incr round } {
 }
 
 # Slew, capacitance and hold need new cells, and so new wires. Hold is
-# repaired to zero here, without the flow's margin, since every buffer
-# that this adds costs a new routing of the level.
+# repaired to PLR_ECO_HOLD_MARGIN, smaller than the flow's margin after the
+# tree, since these are routed parasitics; at zero, the sign-off
+# extraction read one endpoint 1 ps short.
 repair_design_helper
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(PLR_ECO_HOLD_MARGIN) -verbose
 
 set changed {}
 foreach inst [$block getInsts] {
