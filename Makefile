@@ -53,7 +53,8 @@ SYNTH_SETTINGS = SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_HIERARCHICAL SYNTH_MI
 
 SLICE_FLOORPLAN_FILES = flow/common.mk flow/plr_slice/config.mk $(wildcard flow/plr_slice/*.tcl) \
   flow/scan_swap.tcl flow/macro_util.tcl flow/pin_util.tcl
-TOP_STAGE_FILES = flow/plr_top/scan_stitch.tcl flow/plr_top/cts_prepare.tcl flow/plr_top/clock_trunk.tcl
+TOP_STAGE_FILES = flow/plr_top/scan_stitch.tcl flow/plr_top/cts_prepare.tcl flow/plr_top/clock_trunk.tcl \
+  flow/plr_top/clock_balance.tcl flow/plr_top/cts_finish.tcl
 TOP_FLOORPLAN_FILES = flow/common.mk flow/plr_top/config.mk \
   $(filter-out $(TOP_STAGE_FILES),$(wildcard flow/plr_top/*.tcl)) \
   flow/scan_swap.tcl flow/macro_util.tcl flow/pin_util.tcl
@@ -103,14 +104,21 @@ route-slice: cts-slice
 FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_final.spef
 
 # flow/eco.tcl writes eco/5_route.odb itself when it added no cells, and
-# otherwise eco/4_cts.odb, which the flow's route stage then takes
+# otherwise eco/4_cts.odb, which the flow's route stage then takes. It runs
+# in three sessions: setup and slew with both corners, then hold with the
+# slow and with the fast corner alone ($(1) is the level's ORFS command,
+# $(2) its build folder).
+eco_step = $(1) PLR_ECO_DIR=$(abspath $(2))/eco PLR_ECO_STEP=$(3) $(4) \
+  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(3) run
+eco_steps = $(call eco_step,$(1),$(2),setup,) && $(call eco_step,$(1),$(2),hold,CORNERS=ss) && \
+  $(call eco_step,$(1),$(2),last,CORNERS=ff)
 SLICE_ECO_ORFS = $(SLICE_ORFS) RESULTS_DIR=$(abspath $(SLICE_DIR))/eco \
   LOG_DIR=$(abspath $(SLICE_DIR))/eco/logs REPORTS_DIR=$(abspath $(SLICE_DIR))/eco/reports
 
 eco-slice: route-slice
 	$(RUN_STAGE) $(SLICE_DIR)/eco/5_route.odb \
 	  "rm -rf $(SLICE_DIR)/eco && mkdir -p $(SLICE_DIR)/eco/logs $(SLICE_DIR)/eco/reports && \
-	   $(SLICE_ORFS) PLR_ECO_DIR=$(abspath $(SLICE_DIR))/eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	   $(call eco_steps,$(SLICE_ORFS),$(SLICE_DIR)) && \
 	   if [ -f $(SLICE_DIR)/eco/4_cts.odb ]; then $(SLICE_ECO_ORFS) do-route; fi" \
 	  $(SLICE_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(SLICE_SDC)
 
@@ -168,7 +176,8 @@ place-top: floorplan-top
 
 cts-top: place-top
 	$(RUN_STAGE) $(TOP_DIR)/4_cts.odb "$(TOP_PLACE_ORFS) do-cts" \
-	  $(TOP_DIR)/3_place.odb.key $(CLOSURE_FILES) flow/plr_top/cts_prepare.tcl flow/plr_top/clock_trunk.tcl $(TOP_SDC)
+	  $(TOP_DIR)/3_place.odb.key $(CLOSURE_FILES) flow/plr_top/cts_prepare.tcl flow/plr_top/clock_trunk.tcl \
+	  flow/plr_top/clock_balance.tcl flow/plr_top/cts_finish.tcl $(TOP_SDC)
 
 route-top: cts-top
 	$(RUN_STAGE) $(TOP_DIR)/5_route.odb "$(TOP_PLACE_ORFS) do-route" \
@@ -180,7 +189,7 @@ TOP_ECO_ORFS = $(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_DIR))/eco \
 eco-top: route-top
 	$(RUN_STAGE) $(TOP_DIR)/eco/5_route.odb \
 	  "rm -rf $(TOP_DIR)/eco && mkdir -p $(TOP_DIR)/eco/logs $(TOP_DIR)/eco/reports && \
-	   $(TOP_PLACE_ORFS) PLR_ECO_DIR=$(abspath $(TOP_DIR))/eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	   $(call eco_steps,$(TOP_PLACE_ORFS),$(TOP_DIR)) && \
 	   if [ -f $(TOP_DIR)/eco/4_cts.odb ]; then $(TOP_ECO_ORFS) do-route; fi" \
 	  $(TOP_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
 

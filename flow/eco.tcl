@@ -1,10 +1,28 @@
 # ECO on the routed database: setup, slew, capacitance and hold repair with
-# extracted parasitics, and a new routing only where cells were added
+# extracted parasitics, and a new routing only where cells were added.
+#
+# It runs in three sessions (PLR_ECO_STEP). The first, with both corners,
+# swaps thresholds for setup and repairs slew and capacitance. Hold is then
+# repaired in a session with the slow corner alone and one with the fast
+# corner alone, since with both corners loaded a divided clock takes the
+# slow corner's latency up to its divider at the fast corner too: at the
+# top, repair then chased clk_axi hold misses of -216.5 ps that read +24.4 ps
+# with the fast corner alone (run record Top closure on the clock trunk).
+# The last session places the new cells and hands the level to the route
+# stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set block [ord::get_db_block]
 set eco_dir $::env(PLR_ECO_DIR)
+set step $::env(PLR_ECO_STEP)
+set eco_name [file tail $eco_dir]
+if { $step eq "setup" } {
+  load_design 5_route.odb 5_route.sdc
+} elseif { $step in { hold last } } {
+  load_design $eco_name/5_4_eco.odb $eco_name/5_4_eco.sdc
+} else {
+  error "eco: PLR_ECO_STEP is $step, not setup, hold or last"
+}
+set block [ord::get_db_block]
 file mkdir $eco_dir
 
 # Constraints against the built tree, with scan enable and test mode free
@@ -19,9 +37,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/5_4_eco_before.spef
+set spef $eco_dir/5_4_eco_${step}.spef
+write_spef $spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_dir/5_4_eco_before.spef
+  read_spef -corner $corner $spef
 }
 
 proc eco_report { when } {
@@ -30,12 +49,27 @@ proc eco_report { when } {
     hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
   report_check_types -max_slew -max_capacitance -violators
 }
-eco_report before
+eco_report "$step ($::env(CORNERS)), before"
 
-# Masters before the repair, to find what it added or resized
+# Masters before the repair, to find what it added or resized, kept in a
+# file for the last session
+set masters_file $eco_dir/5_4_eco_masters.txt
 set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+if { $step eq "setup" } {
+  set stream [open $masters_file w]
+  foreach inst [$block getInsts] {
+    puts $stream [list [$inst getName] [[$inst getMaster] getName]]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  close $stream
+} else {
+  set stream [open $masters_file]
+  foreach line [split [read $stream] \n] {
+    if { $line ne "" } {
+      dict set masters {*}$line
+    }
+  }
+  close $stream
 }
 
 # Setup first by threshold voltage alone. An LVT cell on a path with less
@@ -67,11 +101,13 @@ proc eco_vt_round { } {
   }
   return $swapped
 }
-for { set round 1 } { $round <= 5 } { incr round } {
-  set swapped [eco_vt_round]
-  puts "eco: threshold round $round swapped $swapped cells"
-  if { $swapped == 0 } {
-    break
+if { $step eq "setup" } {
+  for { set round 1 } { $round <= 5 } { incr round } {
+    set swapped [eco_vt_round]
+    puts "eco: threshold round $round swapped $swapped cells"
+    if { $swapped == 0 } {
+      break
+    }
   }
 }
 
@@ -79,51 +115,65 @@ for { set round 1 } { $round <= 5 } { incr round } {
 # repaired to PLR_ECO_HOLD_MARGIN, smaller than the flow's margin after the
 # tree, since these are routed parasitics; at zero, the sign-off
 # extraction read one endpoint 1 ps short.
-repair_design_helper
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $::env(PLR_ECO_HOLD_MARGIN) -verbose
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters $name] } {
-    lappend changed $inst
-  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName]
-             && [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters $name]] getWidth] } {
-    lappend changed $inst
-  }
-}
-puts "eco: [llength $changed] cells added or resized to another width"
-
-# A change that needs wires is routed again by the flow's own route stage in
-# a fresh session, since a detailed routing run inside this session left
-# thousands of design-rule markers that the router itself had not reported.
-# New cells are placed with every other cell fixed, and every signal net
-# loses its wires.
-if { [llength $changed] } {
-  remove_fillers
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "LOCKED" } {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  eco_report "before routing, with the old parasitics"
-  write_db $eco_dir/4_cts.odb
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/4_cts.sdc
+if { $step eq "setup" } {
+  repair_design_helper
+  eco_report "after threshold swaps and slew repair"
+  write_db $eco_dir/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/5_4_eco.sdc
 } else {
-  eco_report after
-  write_db $eco_dir/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/5_route.sdc
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin $::env(PLR_ECO_HOLD_MARGIN) -verbose
+  if { $step eq "hold" } {
+    eco_report "after hold repair ($::env(CORNERS))"
+    write_db $eco_dir/5_4_eco.odb
+  } else {
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $masters $name] } {
+        lappend changed $inst
+      } elseif { [dict get $masters $name] ne [[$inst getMaster] getName]
+                 && [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters $name]] getWidth] } {
+        lappend changed $inst
+      }
+    }
+    puts "eco: [llength $changed] cells added or resized to another width"
+
+    # A change that needs wires is routed again by the flow's own route stage in
+    # a fresh session, since a detailed routing run inside this session left
+    # thousands of design-rule markers that the router itself had not reported.
+    # New cells are placed with every other cell fixed, and every signal net
+    # loses its wires.
+    if { [llength $changed] } {
+      remove_fillers
+      set moving {}
+      foreach inst $changed {
+        dict set moving $inst 1
+      }
+      foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst] } {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      detailed_placement
+      foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] eq "LOCKED" } {
+          $inst setPlacementStatus PLACED
+        }
+      }
+      check_placement -verbose
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      eco_report "before routing, with the old parasitics"
+      write_db $eco_dir/4_cts.odb
+      file copy -force $eco_dir/5_4_eco.sdc $eco_dir/4_cts.sdc
+    } else {
+      eco_report after
+      write_db $eco_dir/5_route.odb
+      file copy -force $eco_dir/5_4_eco.sdc $eco_dir/5_route.sdc
+    }
+  }
 }

@@ -27,7 +27,7 @@ CLASSES = [
 # its last level. Gate clones carry the name of their original after the
 # prefix, so they can only be told by the whole name.
 FLOW_NAMES = [
-    ("clock tree", r"clkbuf_|clkload\d+$|delaybuf_\d+_|sram_clkbuf_\d+$|clk_trunk_|clk_region\d"),
+    ("clock tree", r"clkbuf_|clkload\d+$|delaybuf_\d+_|sram_clkbuf_\d+$|clk_trunk_|clk_region\d|clk_balance_\d+$"),
     ("hold buffers", r"hold\d+$"),
     ("post-route ECO", r"eco_"),
     ("port buffers", r"(input|output)\d+$"),

@@ -51,7 +51,8 @@ export PRE_FLOORPLAN_TCL = $(PLR_FLOW)/plr_top/outline.tcl
 export POST_FLOORPLAN_TCL = $(PLR_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PLR_FLOW)/plr_top/macros.tcl
 export PDN_TCL = $(PLR_FLOW)/plr_top/pdn.tcl
-export POST_PDN_TCL = $(PLR_FLOW)/plr_top/pins.tcl
+export POST_PDN_TCL = $(PLR_FLOW)/plr_top/post_pdn.tcl
+export PLR_STATION_WIDTH = 60
 
 # Parasitics with resistance on the supply layers
 export LAYER_PARASITICS_FILE = $(PLR_FLOW)/plr_top/set_rc.tcl
@@ -89,3 +90,11 @@ export PLR_GATES_STAGES = 3
 # The top's trees are shallow, so its SRAMs tap one stage above their
 # nearest leaf's input
 export PLR_SRAM_TAP_STAGES = 1
+
+# After the tree, clock_balance.tcl brings every gate's tree, each region's
+# register tree and the slices to the latest group's mean arrival at SS, one
+# BUFx4 (about 25 ps there) at a time (design plan, Clocks)
+export POST_CTS_TCL = $(PLR_FLOW)/plr_top/cts_finish.tcl
+export PLR_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export PLR_BALANCE_STEP = 25
+export PLR_BALANCE_ROUNDS = 12

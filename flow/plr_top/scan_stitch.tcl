@@ -44,6 +44,13 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   if { $scan_out_net ne $top_tail } {
     error "scan chain $chain: scan_out\[$chain\] is not driven by u_slice3"
   }
+  # The shared stitch has marked the port's buffer as not to be touched,
+  # which would stop its input from moving; drive_port marks it again
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
   drive_port "scan_out\[$chain\]" $top_head
 }
 
