@@ -53,6 +53,9 @@ export MACRO_PLACEMENT_TCL = $(PLR_FLOW)/plr_top/macros.tcl
 export PDN_TCL = $(PLR_FLOW)/plr_top/pdn.tcl
 export POST_PDN_TCL = $(PLR_FLOW)/plr_top/post_pdn.tcl
 export PLR_STATION_WIDTH = 60
+# The detailed placement improver moved 10 of the centre station's registers
+# out of their region (DPL-0008), so the top goes without it
+export ENABLE_DPO = 0
 
 # Parasitics with resistance on the supply layers
 export LAYER_PARASITICS_FILE = $(PLR_FLOW)/plr_top/set_rc.tcl

@@ -8,6 +8,21 @@
 source $::env(PLR_FLOW)/scan_stitch.tcl
 
 set block [ord::get_db_block]
+
+proc port_driver_touch { name flag } {
+  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getInst] setDoNotTouch $flag
+    }
+  }
+}
+
+proc drive_port_free { name net } {
+  port_driver_touch $name 0
+  drive_port $name $net
+  port_driver_touch $name 0
+}
+
 set first_slice [$block findInst u_slice0]
 set last_slice [$block findInst u_slice3]
 
@@ -44,14 +59,13 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   if { $scan_out_net ne $top_tail } {
     error "scan chain $chain: scan_out\[$chain\] is not driven by u_slice3"
   }
-  # The shared stitch has marked the port's buffer as not to be touched,
-  # which would stop its input from moving; drive_port marks it again
-  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      [$iterm getInst] setDoNotTouch 0
-    }
-  }
-  drive_port "scan_out\[$chain\]" $top_head
+  # The shared stitch marks the port's buffer as not to be touched, which
+  # would stop its input from moving here. At the top the mark is also
+  # taken off after the move: the last top flop of a chain drives logic as
+  # well, and placement's repair stopped on RSZ-3006 when it could not
+  # buffer that net ahead of the marked buffer. The top's scan_out buffers
+  # kept their place through repair without the mark on the first pass.
+  drive_port_free "scan_out\[$chain\]" $top_head
 }
 
 utl::report "Scan chains of the top: u_slice0 to u_slice3, then the top's own flops"
