@@ -9,18 +9,17 @@
 # lie along the whole spine clocked theirs at up to 1,030 ps (run record
 # Top closure on the clock trunk). Here each group's mean register arrival
 # is measured at the slow corner with placement parasitics, the latest
-# group sets the target, and every earlier group gets one buffer ahead of
-# its root in each round until it is within half a buffer's delay of the
-# target. A slice's registers arrive at its clock pin's arrival plus the
+# group that is not a stray (see below) sets the target, and every earlier
+# group gets one buffer ahead of its root in each round until it is within
+# half a buffer's delay of the target. A slice's registers arrive at its clock pin's arrival plus the
 # insertion delay of its timing model (max_clock_tree_path at SS).
 #
 # PLR_BALANCE_BUFFER is the buffer, PLR_BALANCE_STEP its delay in ps at SS
-# in this use (driving one gate or tree root a few microns away), and
-# PLR_BALANCE_ROUNDS the limit on rounds.
+# in this use (driving one gate, tree root or slice pin a few microns
+# away), and PLR_BALANCE_ROUNDS the limit on rounds.
 
 set block [ord::get_db_block]
 set ::balance_master [[ord::get_db] findMaster $::env(PLR_BALANCE_BUFFER)]
-set ::balance_slice_master [[ord::get_db] findMaster $::env(PLR_TRUNK_BUFFER)]
 set ::balance_buffers {}
 set ::balance_count 0
 
@@ -57,6 +56,20 @@ proc balance_is_register { inst } {
   regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
 
+proc balance_buffer { master x y } {
+  set block [ord::get_db_block]
+  set name clk_balance_$::balance_count
+  incr ::balance_count
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+  lappend ::balance_buffers $inst
+  return $inst
+}
+
 # Register clock pins below a net, through buffers and not through gates
 proc balance_registers { net } {
   set found {}
@@ -91,6 +104,59 @@ proc balance_arrival { pin } {
     error "clock_balance: no clock arrives at [get_full_name $pin]"
   }
   return [sta::time_sta_ui [$path arrival]]
+}
+
+# A clock gate that the tree builder cloned can be left with no tree: on a
+# placement trial, two clones of the dispatch slots' gates drove 102
+# registers each straight from an ICGx1 and clocked them at about 1,160 ps
+# at SS, 300 ps after the rest. Such a gate's registers are cut into runs
+# of at most PLR_BALANCE_LEAF by x, and each run gets a BUFx8 at its
+# centroid, driven by the gate.
+proc balance_direct_registers { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [balance_is_register [$iterm getInst]] } {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set ::balance_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  set direct [balance_direct_registers $gated]
+  if { [llength $direct] <= $::env(PLR_BALANCE_LEAF) } {
+    continue
+  }
+  set sorted [lsort -integer -index 1 [lmap iterm $direct { list $iterm [lindex [[$iterm getInst] getLocation] 0] }]]
+  set runs [expr { int(ceil([llength $sorted] / double($::env(PLR_BALANCE_LEAF)))) }]
+  set size [expr { int(ceil([llength $sorted] / double($runs))) }]
+  for { set run 0 } { $run < $runs } { incr run } {
+    set members [lrange $sorted [expr { $run * $size }] [expr { ($run + 1) * $size - 1 }]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign [[[lindex $member 0] getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set leaf [balance_buffer $::balance_leaf_master [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
+    set leaf_net [[$leaf findITerm Y] getNet]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    [$leaf findITerm A] connect $gated
+  }
+  puts "clock_balance: [$inst getName] drove [llength $direct] registers with no tree; $runs leaf buffers added"
 }
 
 # Groups: {name kind root registers}. A gate's root is its clock pin, a
@@ -153,20 +219,6 @@ proc balance_measure { } {
   return $means
 }
 
-proc balance_buffer { master x y } {
-  set block [ord::get_db_block]
-  set name clk_balance_$::balance_count
-  incr ::balance_count
-  set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr { int($x) }] [expr { int($y) }]
-  $inst setPlacementStatus PLACED
-  lappend ::balance_buffers $inst
-  return $inst
-}
-
 # One buffer between a pin and the net that clocks it
 proc balance_pin { iterm master } {
   set input [$iterm getNet]
@@ -198,10 +250,21 @@ proc balance_net { net } {
   [$buffer findITerm A] connect $net
 }
 
+# The target is the latest group mean that lies within PLR_BALANCE_SPREAD
+# of the median group; a group later than that is reported and left, so
+# that one stray tree does not delay all the others
 set means [balance_measure]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-puts [format "clock_balance: slice model insertion %.1f ps, target %.1f ps at SS (latest group %s)" \
-  $::balance_slice_delay $target [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]]
+set sorted_means [lsort -real [dict values $means]]
+set median [lindex $sorted_means [expr { [llength $sorted_means] / 2 }]]
+set target $median
+dict for {name mean} $means {
+  if { $mean <= $median + $::env(PLR_BALANCE_SPREAD) && $mean > $target } {
+    set target $mean
+  } elseif { $mean > $median + $::env(PLR_BALANCE_SPREAD) } {
+    puts [format "clock_balance: %s is late, %.1f ps against the median group's %.1f ps" $name $mean $median]
+  }
+}
+puts [format "clock_balance: slice model insertion %.1f ps, target %.1f ps at SS" $::balance_slice_delay $target]
 set step $::env(PLR_BALANCE_STEP)
 dict for {name mean} $means {
   dict set added $name 0
@@ -223,7 +286,7 @@ for { set round 1 } { $round <= $::env(PLR_BALANCE_ROUNDS) } { incr round } {
   }
   if { $target - [dict get $means slices] > $step / 2.0 } {
     foreach iterm $::balance_slices {
-      balance_pin $iterm $::balance_slice_master
+      balance_pin $iterm $::balance_master
     }
     dict incr added slices
     incr inserted

@@ -101,3 +101,6 @@ export POST_CTS_TCL = $(PLR_FLOW)/plr_top/cts_finish.tcl
 export PLR_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export PLR_BALANCE_STEP = 25
 export PLR_BALANCE_ROUNDS = 12
+export PLR_BALANCE_LEAF = 16
+export PLR_BALANCE_SPREAD = 120
+export SKIP_GATE_CLONING = 1
