@@ -486,12 +486,18 @@ BUFx8 and BUFx12) estimated on M5, where the tree is routed. It puts the clock
 gates on a tree of their own and delays the free registers to balance the gated
 branches. Before the tree is built, our own script takes every SRAM and register
 file clock pin off the clock net. After it, each pin gets a BUFx12 of its own,
-placed at the pin, whose input joins the tree two buffers above the input of the
-leaf buffer nearest to the pin. The SRAM is then clocked ahead of the registers
-around it, which gives its inputs hold margin that would otherwise cost about
-five delay cells an input (finding R9). The first pass hung the pins on the leaf
-inputs themselves, which loaded one leaf net with 150 fF and clocked the SRAMs up
-to 116 ps late.
+whose input joins the tree two buffers above the input of the leaf buffer
+nearest to the pin. The SRAM is then clocked ahead of the registers around it,
+which gives its inputs hold margin that would otherwise cost about five delay
+cells an input (finding R9). The first pass hung the pins on the leaf inputs
+themselves, which loaded one leaf net with 150 fF and clocked the SRAMs up to
+116 ps late. The second placed each BUFx12 at its pin: the record SRAMs' buffers
+then took 60 to 90 µm of input wire from the tap net, which clocked them up to
+15.9 ps after their registers at FF, and the legalizer put several of them in
+the short rows between the macros, where they made the slice's worst static drop.
+The buffer now stands a quarter of the way from the tap net's driver towards the
+pin, outside the macros and 5 µm clear of them, and drives the long wire
+itself.
 
 At the top the tree builder is given only the last levels. Our own trunk
 (``flow/plr_top/clock_trunk.tcl``) is an H-tree of BUFx16f from the ``clk`` port
@@ -516,6 +522,25 @@ balanced the slices' pins against the top's registers with chains of up to 18
 delay buffers and spread the top's registers from about 640 to 1,440 ps. The
 top's SRAMs tap one stage above their nearest leaf input, since its trees below
 the roots are shallow.
+
+The builder does not balance these trees against each other: on the first
+routed top its trees spread the top's registers over 312 ps at SS, a clock gate
+with eight registers clocking them at 747 ps and gates whose registers lie along
+the spine at up to 1,030 ps. After the tree, ``flow/plr_top/clock_balance.tcl``
+therefore measures the mean register arrival below every clock gate, below each
+region's register root, and of the four slices (pin arrival plus the
+``max_clock_tree_path`` of the slice's SS model), at SS with placement
+parasitics. The latest group within 120 ps of the median group sets the target,
+and each earlier group gets one BUFx4 ahead of its root (the gate's clock pin,
+the region root's loads or the slice pin), about 25 ps at SS, in each round
+until it is within half a buffer of the target. A group later than the median
+by more than 120 ps is reported and left alone. A clock gate that the builder
+cloned without giving the clone a tree (two clones of the dispatch slots'
+gates, each driving 102 registers from an ICGx1, on a placement trial) first
+gets a BUFx8 for every run of at most 16 of its registers. On that trial the
+group means went from 667 to 875 ps to 845 to 912 ps. Repair clones no gates at
+the top (``SKIP_GATE_CLONING``), since a clone made after the tree has no tree
+of its own.
 
 The committed SDC is then read again with the built tree, so that the port
 budgets count from the tree's mean register arrival, and timing is repaired
