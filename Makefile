@@ -62,7 +62,7 @@ PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
 
 .PHONY: pictures model all synth-slice floorplan-slice place-slice abstract-slice \
   synth-top floorplan-top place-top check-floorplan early-slice early-top ci \
-  cts-slice route-slice eco-slice final-slice gds-slice cts-top route-top eco-top final-top gds-top abstract-top \
+  cts-slice route-slice eco-slice trim-slice final-slice gds-slice cts-top route-top eco-top trim-top final-top gds-top abstract-top \
   handoff signoff bumps clean
 
 all: handoff
@@ -122,11 +122,22 @@ eco-slice: route-slice
 	   if [ -f $(SLICE_DIR)/eco/4_cts.odb ]; then $(SLICE_ECO_ORFS) do-route; fi" \
 	  $(SLICE_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(SLICE_SDC)
 
-final-slice: eco-slice
+# After the ECO's new routing, a copy of the level gets one more round of
+# threshold swaps for setup, which keeps every wire (flow/eco.tcl, step trim)
+trim_step = rm -rf $(2)/trim && cp -a $(2)/eco $(2)/trim && rm -rf $(2)/trim/logs $(2)/trim/reports && \
+  mkdir -p $(2)/trim/logs $(2)/trim/reports && \
+  $(1) RESULTS_DIR=$(abspath $(2))/trim LOG_DIR=$(abspath $(2))/trim/logs REPORTS_DIR=$(abspath $(2))/trim/reports \
+  PLR_ECO_DIR=$(abspath $(2))/trim PLR_ECO_STEP=trim RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_trim run
+
+trim-slice: eco-slice
+	$(RUN_STAGE) $(SLICE_DIR)/trim/5_route.odb "$(call trim_step,$(SLICE_ORFS),$(SLICE_DIR))" \
+	  $(SLICE_DIR)/eco/5_route.odb.key flow/eco.tcl flow/closure.mk $(SLICE_SDC)
+
+final-slice: trim-slice
 	$(RUN_STAGE) $(SLICE_DIR)/6_final.gds \
-	  "$(SLICE_ORFS) RESULTS_DIR=$(abspath $(SLICE_DIR))/eco do-finish do-gds && \
-	   cd $(SLICE_DIR)/eco && cp $(FINAL_FILES) .." \
-	  $(SLICE_DIR)/eco/5_route.odb.key flow/closure.mk
+	  "$(SLICE_ORFS) RESULTS_DIR=$(abspath $(SLICE_DIR))/trim do-finish do-gds && \
+	   cd $(SLICE_DIR)/trim && cp $(FINAL_FILES) .." \
+	  $(SLICE_DIR)/trim/5_route.odb.key flow/closure.mk
 
 # The GDS gets back the wire ends that the DEF reader drops (scripts/gds_stubs.py).
 # The patch is a stage of its own, so that it can change without a new route.
@@ -194,11 +205,15 @@ eco-top: route-top
 	  $(TOP_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
 
 # The top's GDS is the assembled block, with the routed slice merged in
-final-top: eco-top gds-slice
+trim-top: eco-top
+	$(RUN_STAGE) $(TOP_DIR)/trim/5_route.odb "$(call trim_step,$(TOP_PLACE_ORFS),$(TOP_DIR))" \
+	  $(TOP_DIR)/eco/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
+
+final-top: trim-top gds-slice
 	$(RUN_STAGE) $(TOP_DIR)/6_final.gds \
-	  "$(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_DIR))/eco PLR_SLICE_GDS=$(abspath $(SLICE_DIR))/6_final.gds do-finish do-gds && \
-	   cd $(TOP_DIR)/eco && cp $(FINAL_FILES) .." \
-	  $(TOP_DIR)/eco/5_route.odb.key flow/closure.mk $(SLICE_DIR)/6_final.gds.key
+	  "$(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_DIR))/trim PLR_SLICE_GDS=$(abspath $(SLICE_DIR))/6_final.gds do-finish do-gds && \
+	   cd $(TOP_DIR)/trim && cp $(FINAL_FILES) .." \
+	  $(TOP_DIR)/trim/5_route.odb.key flow/closure.mk $(SLICE_DIR)/6_final.gds.key
 
 gds-top: final-top
 	$(RUN_STAGE) $(TOP_DIR)/6_final.stubs \

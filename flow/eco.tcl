@@ -9,18 +9,21 @@
 # top, repair then chased clk_axi hold misses of -216.5 ps that read +24.4 ps
 # with the fast corner alone (run record Top closure on the clock trunk).
 # The last session places the new cells and hands the level to the route
-# stage.
+# stage. After that new routing, a fourth session (trim) on a copy of the
+# routed level swaps thresholds once more for setup, which keeps every wire,
+# and takes back any swap that breaks hold: on the slice, the new routing
+# moved one input path from +0.9 ps to -36.3 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_dir $::env(PLR_ECO_DIR)
 set step $::env(PLR_ECO_STEP)
 set eco_name [file tail $eco_dir]
-if { $step eq "setup" } {
+if { $step in { setup trim } } {
   load_design 5_route.odb 5_route.sdc
 } elseif { $step in { hold last } } {
   load_design $eco_name/5_4_eco.odb $eco_name/5_4_eco.sdc
 } else {
-  error "eco: PLR_ECO_STEP is $step, not setup, hold or last"
+  error "eco: PLR_ECO_STEP is $step, not setup, hold, last or trim"
 }
 set block [ord::get_db_block]
 file mkdir $eco_dir
@@ -62,7 +65,7 @@ if { $step eq "setup" } {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   close $stream
-} else {
+} elseif { $step ne "trim" } {
   set stream [open $masters_file]
   foreach line [split [read $stream] \n] {
     if { $line ne "" } {
@@ -95,13 +98,15 @@ proc eco_vt_round { } {
       set twin [$db findMaster ${base}_ASAP7_75t_SL]
       if { $twin ne "NULL" } {
         $inst swapMaster $twin
+        lappend ::eco_swapped $inst
         incr swapped
       }
     }
   }
   return $swapped
 }
-if { $step eq "setup" } {
+set ::eco_swapped {}
+if { $step in { setup trim } } {
   for { set round 1 } { $round <= 5 } { incr round } {
     set swapped [eco_vt_round]
     puts "eco: threshold round $round swapped $swapped cells"
@@ -115,7 +120,27 @@ if { $step eq "setup" } {
 # repaired to PLR_ECO_HOLD_MARGIN, smaller than the flow's margin after the
 # tree, since these are routed parasitics; at zero, the sign-off
 # extraction read one endpoint 1 ps short.
-if { $step eq "setup" } {
+if { $step eq "trim" } {
+  # A swapped cell on a path that now misses hold takes its LVT master back
+  set swapped {}
+  foreach inst $::eco_swapped {
+    dict set swapped $inst 1
+  }
+  set restored 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst ne "NULL" && [dict exists $swapped $inst]
+           && [regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base] } {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        incr restored
+      }
+    }
+  }
+  puts "eco: [llength $::eco_swapped] threshold swaps, $restored taken back for hold"
+  eco_report "after the trim"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+} elseif { $step eq "setup" } {
   repair_design_helper
   eco_report "after threshold swaps and slew repair"
   write_db $eco_dir/5_4_eco.odb
