@@ -54,6 +54,35 @@ proc eco_report { when } {
 }
 eco_report "$step ($::env(CORNERS)), before"
 
+# Extraction rewrites the routed wires of the database that it reads, and a
+# level written after it had thousands of minimum-area and corner-spacing
+# markers at the sign-off command's routing check, which its routing before
+# had passed. A routed level is therefore written from a fresh copy of the
+# routed database on disk, with this session's masters applied by name.
+proc eco_write_unextracted { source target } {
+  set fresh [odb::dbDatabase_create]
+  odb::read_db $fresh $source
+  set fresh_block [[$fresh getChip] getBlock]
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set copy [$fresh_block findInst [$inst getName]]
+    if { $copy eq "NULL" } {
+      error "eco: [$inst getName] is not in $source"
+    }
+    set master [[$inst getMaster] getName]
+    if { [[$copy getMaster] getName] ne $master } {
+      $copy swapMaster [$fresh findMaster $master]
+      incr changed
+    }
+  }
+  if { [$fresh_block getInsts] ne "" && [llength [$fresh_block getInsts]] != [llength [[ord::get_db_block] getInsts]] } {
+    error "eco: $source has [llength [$fresh_block getInsts]] cells, this session [llength [[ord::get_db_block] getInsts]]"
+  }
+  odb::write_db $fresh $target.tmp
+  file rename -force $target.tmp $target
+  puts "eco: $target written from $source with $changed masters changed"
+}
+
 # Masters before the repair, to find what it added or resized, kept in a
 # file for the last session
 set masters_file $eco_dir/5_4_eco_masters.txt
@@ -139,7 +168,7 @@ if { $step eq "trim" } {
   }
   puts "eco: [llength $::eco_swapped] threshold swaps, $restored taken back for hold"
   eco_report "after the trim"
-  write_db $::env(RESULTS_DIR)/5_route.odb
+  eco_write_unextracted $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route.odb
 } elseif { $step eq "setup" } {
   repair_design_helper
   eco_report "after threshold swaps and slew repair"
@@ -197,7 +226,7 @@ if { $step eq "trim" } {
       file copy -force $eco_dir/5_4_eco.sdc $eco_dir/4_cts.sdc
     } else {
       eco_report after
-      write_db $eco_dir/5_route.odb
+      eco_write_unextracted $::env(RESULTS_DIR)/5_route.odb $eco_dir/5_route.odb
       file copy -force $eco_dir/5_4_eco.sdc $eco_dir/5_route.sdc
     }
   }
