@@ -30,7 +30,7 @@ FLOW_NAMES = [
     ("clock tree", r"clkbuf_|clkload\d+$|delaybuf_\d+_|sram_clkbuf_\d+$|clk_trunk_|clk_region\d|clk_balance_\d+$"),
     ("hold buffers", r"hold\d+$"),
     ("post-route ECO", r"eco_"),
-    ("port buffers", r"(input|output)\d+$"),
+    ("port buffers", r"(input|output)\d+$|scan_out_\d+_buffer$"),
     ("repair buffers and clones",
      r"(place|rebuffer|split|wire|clone|max_length|max_cap|load_slew)\d+$|clone_\d+_"),
 ]
