@@ -201,13 +201,18 @@ placement or routing exists yet.
        after routing and its utilization, against the 20% growth for taps,
        clock tree, hold and repair that the slice's sizing allows over the
        first synthesis
-     - open: each SRAM now has its own clock buffer two tree stages above its
-       nearest leaf. After the tree every memory was clocked 15 to 46 ps ahead
-       of its registers, but routed, the record SRAMs lead by only 4 to 20 ps at
-       SS and four of them lag by up to 12.8 ps at FF, since their buffers'
-       input wires run 60 to 90 µm. The rebuilt slice has 4,299 hold buffers
-       and misses hold by 1.0 ps at one endpoint (run record Slice closure on
-       the frozen outline). The first pass had its SRAMs up to 116 ps late.
+     - open: each SRAM has its own clock buffer two tree stages above its
+       nearest leaf, standing a quarter of the way from the tap's driver to
+       the pin since the second closure pass. There the tag register files
+       and the list buffer lead their registers by 49 to 67 ps at SS and 28
+       to 42 ps at FF, but the record SRAMs, whose buffers now drive 70 to
+       105 µm of wire to the slice's north edge, lead by -12.5 to 26.4 ps at
+       SS and lag by 1.4 to 40.6 ps at FF (clock report, slice sessions). The
+       slice has 4,041 hold buffers and misses hold by 4.6 ps at three record
+       SRAM inputs at FF (run record Second closure pass). The first closure
+       pass, with the buffers at the pins, had the record SRAMs up to 15.9 ps
+       late at FF and 4,299 hold buffers; the first pass had its SRAMs up to
+       116 ps late.
    * - R10
      - The cell ceiling at twice the estimate lets a slice of up to 52,000
        cells pass, twice the size that the floorplan was drawn for.
