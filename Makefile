@@ -234,7 +234,8 @@ abstract-top: gds-top
 	   done && cp $(TOP_VIEWS)/work/plr_top.lef $(TOP_VIEWS)/" \
 	  $(TOP_DIR)/6_final.gds.key
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC.
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC,
+# with the sign-off record, each level's sign-off report and the bus plan.
 # The top's GDS is the assembled block.
 HANDOFF = $(BUILD)/handoff
 
@@ -247,7 +248,13 @@ handoff: abstract-slice abstract-top
 	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
 	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
-	ls -l $(HANDOFF)/*
+	cp runs/signoff.csv doc/bus_plan_tables.rst $(HANDOFF)/
+	for level in plr_slice plr_top; do \
+	  if [ -f $(BUILD)/signoff/$$level/report.json ]; then \
+	    cp $(BUILD)/signoff/$$level/report.json $(HANDOFF)/$$level/$$level.signoff.json; \
+	  else echo "handoff: $$level has no sign-off report yet (make signoff writes it)"; fi; \
+	done
+	ls -l $(HANDOFF) $(HANDOFF)/*
 
 # Every level rebuilt to GDS, then the sign-off command at each level and
 # the project's own checks; outside CI, and hours long

@@ -169,13 +169,13 @@ placement or routing exists yet.
        pad, and the 3% is split as 0.5% in the slice and 2.5% at the top.
      - * the sign-off command's ``ir`` check at each level
        * the project's sum of both levels' drops for each rail
-     - open: in the rebuilt slice VDD passes and VSS drops 0.544% at an SRAM
-       clock buffer (run record Slice closure on the frozen outline); the
-       rebuilt top's recorded analysis could not count its trunk buffers,
-       which were on no supply net; with their supplies connected in a copy of
-       the database the top drops 2.09% on VDD and 2.37% on VSS (run record Top
-       closure on the clock trunk). The first routed pass dropped 1.13% in the
-       slice and 6.49% at the top.
+     - passed on the databases of the second closure pass: the slice drops
+       0.37% on VDD and 0.36% on VSS, the top 2.09% and 2.38%, 2.46% and 2.74%
+       together (sign-off command's ir check at both levels, ``make ir-sum``;
+       run record Second closure pass). The first closure pass had VSS at
+       0.544% in the slice, at two SRAM clock buffers in a short row between
+       macros, and could not count the top's trunk buffers; the first routed
+       pass dropped 1.13% in the slice and 6.49% at the top.
    * - R8
      - The spine cannot carry the east-west buses past the index banks. In a
        50 µm spine the 42 µm SRAMs block M1 to M4 and leave about 166 M4 tracks

@@ -183,10 +183,12 @@ that the trunk feeds. The trunk is built before the tree stage by
 
 The first pass used the tree builder alone, which put the slices and the clock
 gates on one tree and delayed the register tree to meet them, and the top's
-registers came out far from the slices'. The rebuilt top has the trunk (run
-record Top closure on the clock trunk). Its figures below come from
-``make clock-report`` on the routed levels, with the flow's extraction for the
-top; TT and ``clk_axi`` were not reported there.
+registers came out far from the slices'. The rebuilt top has the trunk and,
+since the second closure pass, a balance of the trees below it (run records
+Top closure on the clock trunk and Second closure pass). The final run's
+figures below come from ``make clock-report`` on the databases of the second
+closure pass, with the flow's extraction for the top; TT and ``clk_axi`` were
+not reported there.
 
 .. list-table:: Clock insertion delay at the registers
    :header-rows: 1
@@ -197,27 +199,28 @@ top; TT and ``clk_axi`` were not reported there.
      - final run
    * - mean ``clk`` arrival at the top's own registers, SS / TT / FF
      - 979.2 / 746.9 / 614.4 ps
-     - 839.6 / not reported / 574.6 ps
+     - 913.0 / not reported / 622.7 ps
    * - mean ``clk`` arrival at each slice's registers in place, SS / FF
      - 779.6 to 807.9 / 489.3 to 530.3 ps
-     - 767.9 to 816.3 / 513.3 to 552.8 ps
+     - 927.4 to 966.6 / 630.3 to 669.0 ps
    * - spread of the top's own registers at SS
      - 782.0 ps
-     - 312.0 ps
+     - 151.9 ps
    * - mean ``clk_axi`` arrival at its registers, SS / TT / FF
      - 1,645.7 / 1,243.3 / 1,010.4 ps
      - not reported
    * - worst port register against the ``clk`` mean at SS, allowed 46.9 ps
      - 98.9 ps (276 of 357 port registers over)
-     - 83.0 ps (266 of 359 port registers over)
+     - within 46.9 ps (the sign-off command's port skew item passes)
    * - ``clk`` pin capacitance in the Liberty view, SS
      - 8.76 fF
      - 6.99 fF
 
-The means at the top's registers and at ``clk_axi`` are the sign-off
-command's. The slices' means and the spread come from ``make clock-report``
-on the same databases. The slice alone has a mean insertion delay of 320.4 ps
-at SS and 183.9 ps at FF (first pass), so a slice register's arrival in place
+In the first pass column, the means at the top's registers and at ``clk_axi``
+are the sign-off command's, and the slices' means and the spread come from
+``make clock-report`` on the same databases. The slice alone has a mean insertion delay of 310.0 ps
+at SS and 178.2 ps at FF (second closure pass; 320.4 and 183.9 ps in the first
+pass), so a slice register's arrival in place
 is the trunk's delay to the slice pin plus that figure.
 
 What the port budgets count from
@@ -555,11 +558,11 @@ pads off the straps needs a new drop analysis.
      - 6.88% (48.1 mV)
      - 7.87% (55.0 mV)
 
-The sum adds each level's worst point, so it is an upper bound. In the
-rebuilt slice VDD drops under 0.5% and VSS 0.544%. The rebuilt top's analysis
-could not count the current of its 50 clock trunk buffers, which are on no
-supply net. With their supplies connected in a copy of the database it reads
-2.09% on VDD and 2.37% on VSS (run record Top closure on the clock trunk). In the first pass the worst drop lay inside
+The sum adds each level's worst point, so it is an upper bound. On the
+databases of the second closure pass the slice drops 0.37% on VDD and 0.36% on
+VSS and the top 2.09% and 2.38%, 2.46% and 2.74% together, within the 3% of the
+specification (the sign-off command's ir check at both levels, run record
+Second closure pass). In the first pass the worst drop lay inside
 the slice outlines, where each slice draws about 90 mW, and the top's M7 to M9
 grid and its joins to the slices' pins need more metal (run record Top routing
 and first sign-off).
@@ -634,8 +637,9 @@ A full load takes 4,388 shift cycles. ``SDFH`` shifts its inverted ``SI``
 into ``QN``, so every flop inverts the shifted data, and chains 0, 2 and 5,
 whose lengths are odd, deliver ``scan_in`` inverted at ``scan_out``, as the
 simulation found. The first pass was stitched in the earlier order, with the
-top's own flops ahead of ``u_slice0``, and every chain shifted. The new order
-has the same lengths and has not been simulated yet.
+top's own flops ahead of ``u_slice0``, and every chain shifted. In the new
+order every chain of both levels shifted in ``make scan-shift`` on the
+databases of the second closure pass.
 
 ``test_mode`` holds both reset synchronizers released and every clock gate
 open, so that scan alone sets every register. ``scan_en`` selects shift. The
@@ -654,31 +658,30 @@ at 10 ns with every port's functional delay on ``clk``.
 What was not checked
 ====================
 
-These items are open for the chip. The first pass's misses are listed with
-their figures in ``signoff/pending``.
+These items are open for the chip. Each miss stands with its figure and
+cause in ``signoff/pending``; the figures below are from the second closure
+pass (run record Second closure pass).
 
-* The rebuilt top has the clock trunk and the new scan order, but no repair
-  on its routed database, and its trunk buffers are on no supply net. Its
-  sign-off figures are in the run record Top closure on the clock trunk and
-  in ``signoff/pending``. The top's timing views were not written again.
-* ``make signoff`` has not run end to end from a clean checkout.
-* First-pass timing misses at the top: setup -452.8 ps and hold -786.3 ps at
-  SS, port register skew of 98.9 ps against 46.9 ps, clock pin slew of
-  213.6 ps against 60 ps at TT, and 660 ps of port register skew in
-  ``shift`` against 500 ps. The worst hold path runs from ``scan_in[1]``
-  into a ``clk_axi`` register, which is clocked about 667 ps after the
-  ``clk`` mean.
-* Flat timing across both levels missed setup by 589.9 ps at SS and hold by
-  933.5 ps at SS, and the slice's port budgets missed 49 items in their four
-  placed contexts (``make flat-timing``, ``make port-budgets``).
-* Static drop was 6.49% on ``VDD`` and 6.88% on ``VSS`` at the top against
-  2.5%, and 7.61% and 7.87% for the block against 3%.
-* The slices' ``scan_en`` pins had a slew of up to 7.1 ns.
-* The sign-off compares the rewired inputs ``u_slice0/scan_in[7:0]`` as macro
-  inputs in ``equiv`` and ``rtl``, because its list of inserted signals can
-  name only ports. The scan shift simulation stands in for them. The new
-  scan order gives those inputs back their RTL drivers, which the final run
-  will show.
+* Neither level is signed off. The slice says SIGNOFF OPEN with only slack
+  open: setup -15.0 ps at two endpoints and hold -4.6 ps at three record SRAM
+  inputs at FF. The top misses setup by 466.9 ps on the index request loop,
+  hold by up to 24.8 ps at FF and 50.9 ps in shift mode, slew and
+  capacitance limits on 398 and 25 pins, and the clock slew limit on 37
+  pins.
+* The index request loop runs from a slice's ``ireq_valid`` through the top's
+  request crossbar and back to its ``ireq_ready`` in one cycle, and flat
+  timing misses it by up to 510.9 ps. Closing it needs a pipeline stage in
+  the RTL, which changes the index round trip's cycle count.
+* ``make signoff`` has not run end to end from a clean checkout; the levels
+  were built by the make stages that the run record names.
+* Flat timing across both levels misses setup by 510.9 ps at SS and hold by
+  40.9 ps at SS and 40.3 ps at FF (``ft_in`` into slice 0), and the slice's
+  port budgets miss 42 items in their four placed contexts (``make
+  flat-timing``, ``make port-budgets``). The top's flat figures use the flow's
+  extraction.
+* The top's registers sit 14 to 54 ps ahead of the slices' at SS, and the
+  record SRAMs are clocked up to 40.6 ps after their registers at FF.
+* The slice uses 52.25% of its core against the 52% of its outline.
 * Not covered by any run: the ports with the chip's own drivers and loads in
   place of a ``BUFx2`` and 4 fF, the ``scan_en`` and ``test_mode``
   transitions, at-speed capture, dynamic drop, electromigration limits (the

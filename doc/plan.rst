@@ -564,32 +564,36 @@ memory must be clocked ahead of the registers around it. The clock report
      - FF
    * - slice insertion delay, mean
      - set by the slice's tree
-     - 317.2
-     - 182.5
+     - 310.0
+     - 178.2
    * - slices' registers in the block, mean
      - equal for the four
-     - 767.9 to 816.3
-     - 513.3 to 552.8
+     - 927.4 to 966.6
+     - 630.3 to 669.0
    * - top's registers in the block, mean
      - the slices' mean within 8
-     - 839.6
-     - 574.6
+     - 913.0
+     - 622.7
    * - top's registers, spread
      - port registers within 46.9
-     - 312.0
-     - 225.1
+     - 151.9
+     - 134.0
    * - memory lead, slice
      - above 0
-     - 0.0 to 69.9
-     - -15.9 to 43.4
+     - -12.5 to 66.9
+     - -40.6 to 41.8
 
-None of these targets is met yet. Routed, the trunk reaches slices 0 and 1
-about 48 ps later than slices 2 and 3, and the slice's tree came out 90 ps
-deeper at SS than its placement estimate of 227 ps, to which the top's stages
-were set. The trees that the builder grows under the top's roots are not
-balanced against each other, which spreads the top's registers. The shift
-mode was not reported here, and the figures above use the flow's extraction
-for the top.
+The figures are from the clock report on the databases of the second closure
+pass (run record Second closure pass). The top's port registers now pass the
+sign-off command's port skew check; the spread of all the top's registers came
+down from 312.0 ps to 151.9 ps at SS. The other targets are not met. The
+balance counted each slice's registers at its pin arrival plus its model's
+insertion, but flat, a slice's registers sit 47.4 ps later than its model
+says, so the top's registers are 14 to 54 ps ahead of the slices'; the routed
+trunk also reaches slice 3 about 30 ps before the others. The record SRAMs'
+own buffers now drive 70 to 105 µm of wire, which clocks them up to 40.6 ps
+after their registers at FF. The shift mode was not reported here, and the
+figures above use the flow's extraction for the top.
 
 Resets
 ------
@@ -1131,49 +1135,54 @@ of its hops must close in one cycle.
      - hold SS
      - hold FF
    * - fill, edge register to centre station
-     - 556.4
-     - 44.2
-     - -5.7
+     - 330.6
+     - 196.0
+     - 94.8
    * - fill, centre station to slice input, slices 0 to 3
-     - 73.8, 133.6, -93.2, -430.6
-     - 221.9, 236.0, 446.8, 578.3
-     - 127.9, 126.3, 276.9, 359.1
+     - -3.6, 128.8, 134.1, -38.6
+     - 281.3, 208.7, 149.6, 279.3
+     - 155.8, 94.7, 51.5, 157.4
    * - index, request and grant loop into the SRAM address, slices 0 to 3
-     - -264.2, -120.3, -159.4, -264.2
-     - 30.7, 29.3, 12.3, 125.4
-     - -4.0, 1.9, -31.0, 49.6
+     - -510.9, -342.9, -403.2, -510.9
+     - 83.3, 39.8, 57.7, 89.2
+     - 42.3, 26.1, 43.8, 51.4
    * - index, SRAM read and compare
-     - 159.2
-     - 41.7
-     - 95.7
+     - -135.2
+     - 159.4
+     - 172.7
    * - index, result to return crossbar
-     - 138.6
-     - 23.4
-     - -12.8
+     - 5.5
+     - 16.8
+     - 11.5
    * - index, return crossbar to slice input, slices 0 to 3
-     - -34.8, 348.4, 412.5, -114.6
-     - 271.0, 134.3, 170.7, 169.9
-     - 147.6, 68.0, 84.5, 102.9
+     - 173.3, 446.9, 447.4, 402.1
+     - 122.9, 109.9, 102.6, 99.7
+     - 40.6, 28.0, 26.0, 35.9
    * - feedthrough, west port to slice 0
-     - 27.2
-     - -24.0
-     - -20.7
+     - 38.5
+     - -40.9
+     - -40.3
    * - feedthrough, slice to slice, three hops
-     - 323.4, 301.1, 336.1
-     - 98.4, 115.3, 116.1
-     - 50.1, 67.9, 64.6
+     - 197.8, 161.4, 229.8
+     - 88.9, 52.5, 120.6
+     - 48.1, 10.6, 78.2
    * - feedthrough, slice 3 to east port
-     - 28.6
-     - 44.5
-     - 6.4
+     - -115.6
+     - 63.2
+     - 19.5
 
-The table comes from ``make flat-timing`` on the rebuilt levels (run record Top
-closure on the clock trunk), with the sign-off command's extraction for the
-slices and the flow's for the top. The fill bus misses most towards slice 3,
-because the placer put the centre station's cells around x = 180 µm rather
-than at the spine's centre, and the index request loop misses at every
-slice. The station locations, wire lengths by layer and repeaters of each hop
-come from ``make bus-plan``.
+The table comes from ``make flat-timing`` on the databases of the second
+closure pass (run record Second closure pass), with the sign-off command's
+extraction for the slices and the flow's for the top; the first closure pass
+had the fill hop to slice 3 at -430.6 ps and the request loop at -264.2 ps at
+worst. The centre station now sits in a placement region at the spine's
+centre (its data registers centred at x = 406.9 µm), which brought the fill
+bus within 38.6 ps at every slice. The index request loop misses at every
+slice and got worse with the new routing: a slice's request leaves it about
+440 ps after the clock edge and its grant must come back across up to 300 µm
+of spine in the same cycle, which no placement closes at 1.0667 GHz; it needs
+a pipeline stage in the RTL. The station locations, wire lengths by layer,
+repeaters and slack of every hop are in the document Bus plan tables, which ``make bus-plan`` generates.
 
 
 Static IR drop
@@ -1239,8 +1248,13 @@ SRAMs get the same M5 straps over them as the slice's macros.
 
 These trials replaced each level's grid on its routed first-pass database
 and solved VDD with the sign-off command's layer resistances, sources and
-instance powers, in a scratch session that is not kept. The sign-off figures of
-the rebuilt levels are in the run table. M7 is the top's highest signal layer,
+instance powers, in a scratch session that is not kept. On the databases of
+the second closure pass the sign-off command reads 0.37% on VDD and 0.36% on
+VSS in the slice and 2.09% on VDD and 2.38% on VSS at the top, 2.46% and 2.74%
+together, within the 0.5%, 2.5% and 3% of the specification (run record
+Second closure pass). The slice's VSS had dropped 0.544% in the first closure
+pass, at two SRAM clock buffers that the legalizer had put in a short row
+between macros; the buffers now stand near their taps. M7 is the top's highest signal layer,
 so it is made dense only over the slices, where the top routes almost nothing.
 
 

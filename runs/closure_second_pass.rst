@@ -161,9 +161,88 @@ the macros; the slice was not rebuilt again in this pass.
 Top
 ---
 
-TOP_RESULTS
+The top took about 14 minutes to placement, 6 for the tree and its balance, 5
+for global routing and 45 for detailed routing on 11 threads; the ECO's
+sessions took about 20 minutes and its new routing 51 (global routing needed
+15 extra iterations), and the trim and the finish about 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - result (the flow's own extraction unless said otherwise)
+   * - placement
+     - the centre station's 270 cells in x 382.9 to 442.9 µm, y 43.6 to
+       79.6 µm; its data registers ended centred at x = 406.9 µm, 46.6 µm
+       wide (``make bus-plan``; x = 30 to 342 µm before)
+   * - clock tree and balance
+     - the tree builder cloned each dispatch slot's clock gate; one clone of
+       each drove 102 registers with no tree and got 7 leaf buffers. The
+       balance added 179 buffers in all and took the group means from 690.3
+       to 875.9 ps to 863.8 to 923.8 ps at SS (target 875.9 ps, the slices'
+       model insertion 325.6 ps). Setup -301.5 ps and hold -257.3 ps after
+       repair, with both corners loaded
+   * - routing
+     - no violations; setup -289.7 ps before the ECO
+   * - ECO, setup session
+     - 1,677 threshold swaps in five rounds; setup -280.9 ps, with the index
+       request loop left
+   * - ECO, hold sessions
+     - with both corners the hold figure was -239.1 ps; with SS alone it
+       read -38.3 ps (10 buffers) and with FF alone -17.9 ps (163 buffers),
+       384 cells added or resized in all
+   * - new routing
+     - 15 extra global-routing iterations, no violations after detailed
+       routing; setup -466.8 ps
+   * - trim
+     - 278 swaps, 8 taken back for hold; setup -466.9 ps
+   * - sign-off (``--record``)
+     - TOPSIGNOFF
+
+The clock report (``make clock-report``, the flow's extraction for the top)
+puts the top's registers at a mean of 913.0 ps at SS and 622.7 ps at FF,
+spread over 151.9 and 134.0 ps (312.0 and 225.1 ps in the first closure
+pass), and the slices' registers at 927.4 to 966.6 ps at SS. The balance
+took the slices' insertion from their model (325.6 ps at SS), but flat, the
+slice's registers sit 47.4 ps later than the model says (``make
+model-compare``, insertion late), since the slice pin now sees the slew of a
+BUFx4 rather than the model's ideal edge; the top's registers therefore end
+up 14 to 54 ps ahead of the slices'. The routed trunk reaches slice 3 about
+30 ps before slices 0 to 2.
+
+Flat timing (``make flat-timing``) misses setup by 510.9 ps, on the index
+request loop: a slice's ``ireq_valid`` leaves it about 440 ps after its clock
+edge, crosses the spine to the request crossbar beside the banks and comes
+back as ``ireq_ready`` in the same cycle, over up to 300 µm each way. No
+placement closes that loop at 1.0667 GHz; it needs a pipeline stage, which
+is a change of the frozen RTL and of the index round trip's cycle count
+(interface specification, Index requests). The fill bus's hop from the centre
+station to slice 3 went from -430.6 ps to -38.6 ps. Hold misses by 40.9 ps,
+from the ``ft_in`` port into slice 0.
+
+Cells: 49,510 standard cells at the top without fillers (37,049 without
+taps either; 5,321 hold buffers, 6,351 repair buffers, 1,538 clock cells),
+193,561 in the block without fillers, taps and decaps (191,650 before).
 
 Runs outside a plain make
 -------------------------
 
-RUNS_OUTSIDE
+- The slice's ECO first stopped because the running make had read the
+  Makefile before the ECO was split into sessions; ``make abstract-slice``
+  was started again and took up from the routed slice.
+- The trim stage was added after the slice's ECO had run. The slice was
+  finished with ``make NUM_CORES=4 -o eco-slice abstract-slice`` (the ECO's key
+  had changed with ``flow/eco.tcl``, whose first three steps did not change),
+  first with the trim that wrote the extracted database and then with the
+  fix.
+- The top was built with ``make NUM_CORES=11 -o abstract-slice -o gds-slice
+  gds-top``. Its floorplan and placement used the slice views of the slice
+  before the trim, and its tree read the trimmed slice's Liberty; the slice's
+  LEF is the same in both, and the top's finish merged the trimmed slice's
+  GDS. A stop of a sign-off run also stopped the first top run during its
+  tree, which was then started again; the finish stage was once stopped and
+  started again by a watcher script.
+- The top's first recorded sign-off run was stopped before its end, since
+  ``signoff/pending`` still held a row for its ir check, which passed; the
+  rows were brought up to date and the run started again.
