@@ -251,3 +251,47 @@ Records of the runs are beside this file.
      -
      - 191,650 cells
      - top_closure.rst
+   * - top placement trials on the final flow
+     - top
+     - 1774f65 (RTL), d8e73ab to 3cd7d66 (flow)
+     - clock tree, five trials
+     - -277.0
+     - -43,861
+     - -225.5 ps, both corners loaded
+     - not run
+     - not run
+     - balance: group means 845 to 912 ps from 667 to 875 ps at SS
+     - closure_second_pass.rst
+   * - slice, second closure pass (ECO in sessions, trim)
+     - slice
+     - 1774f65 (RTL), c3ca718 to f32159c (flow)
+     - GDS, recorded sign-off (SIGNOFF OPEN, 27 passed)
+     - -15.0
+     - -24.6
+     - -4.6 ps at FF
+     - 0
+     - 0
+     - 52.25% utilization, 39,128 cells
+     - closure_second_pass.rst
+   * - top, second closure pass (clock balance, station region, ECO)
+     - top
+     - 1774f65 (RTL), 36eb540 to f32159c (flow)
+     - GDS of the assembled block, recorded sign-off (SIGNOFF OPEN, 25 passed)
+     - -466.9
+     - -57,250
+     - -24.8 ps at FF, -50.9 ps in shift
+     - 0
+     - 0
+     - 37,049 own cells
+     - closure_second_pass.rst
+   * - flat timing of the block, second closure pass
+     - block
+     - the two levels above
+     - flat timing, both modes, SS and FF
+     - -510.9
+     - -161,495
+     - -40.9 ps at SS
+     -
+     -
+     - 193,561 cells
+     - closure_second_pass.rst

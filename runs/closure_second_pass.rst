@@ -198,7 +198,14 @@ sessions took about 20 minutes and its new routing 51 (global routing needed
    * - trim
      - 278 swaps, 8 taken back for hold; setup -466.9 ps
    * - sign-off (``--record``)
-     - TOPSIGNOFF
+     - SIGNOFF OPEN, 25 passed; open: slack (setup -466.9 ps at 310
+       endpoints, hold -0.6 ps at SS, -24.8 ps at FF, -50.9 ps in shift mode),
+       clocks (37 clock pins at 181.0 ps of slew at TT; port register skew
+       passes at 44.8 ps), electrical (398 slew and 25 capacitance pins) and
+       levels (the slice is OPEN). grid passes (the trunk buffers have their
+       supplies), ir passes at 2.09% on VDD and 2.38% on VSS, drc on the
+       assembled block, lvs, routing, equiv and rtl pass. Block power
+       426.3 mW
 
 The clock report (``make clock-report``, the flow's extraction for the top)
 puts the top's registers at a mean of 913.0 ps at SS and 622.7 ps at FF,

@@ -6,7 +6,7 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The design is not signed off.** The RTL is frozen at commit 1774f65. Both levels were rebuilt in the second closure pass (own SRAM clock buffers near their taps, an ECO on the routed database in three sessions with a threshold trim after its new routing, a clock balance below the top's trunk, the fill centre station at the spine's centre) and signed off with `--record`. The slice says SIGNOFF OPEN with only slack open; the top says TOPVERDICT. Every remaining miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.0 below. `make signoff` has not yet run end to end from a clean checkout.
+**The design is not signed off.** The RTL is frozen at commit 1774f65. Both levels were rebuilt in the second closure pass (own SRAM clock buffers near their taps, an ECO on the routed database in three sessions with a threshold trim after its new routing, a clock balance below the top's trunk, the fill centre station at the spine's centre) and signed off with `--record`. The slice says SIGNOFF OPEN with only slack open; the top says SIGNOFF OPEN with slack, clocks, electrical and levels open. Every remaining miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.0 below. `make signoff` has not yet run end to end from a clean checkout.
 
 ## Targets and results
 
@@ -29,10 +29,10 @@ Each figure names the run that made it. "Slice sign-off" is `signoff run signoff
 | cells | about 118,000 placed in the block | 193,561 (39,128 a slice, 37,049 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,624 at the top at synthesis | `make slvt-share`, `make cell-classes` |
 | SLVT share | at most 35% | slice 4.73%, top 18.57%, block 7.38% | `make slvt-share` |
 | static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice 0.37% VDD, 0.36% VSS; top 2.09% VDD, 2.38% VSS; sums 2.46% and 2.74% | both sign-off runs, `make ir-sum` |
-| routing | DRC and LVS clean, no overflow | TOPROUTING | both sign-off runs |
+| routing | DRC and LVS clean, no overflow | routing, drc and lvs pass at both levels (the top's drc on the assembled block's GDS); global routing without overflow (top 13.1% after the ECO's new routing) | both sign-off runs |
 | equivalence | netlists equal to the RTL | equiv and rtl pass at both levels | both sign-off runs |
-| scan | full scan, 8 chains a slice, 8 at the top | SCANFIG | `make scan-shift` |
-| power | reported | POWERFIG | both sign-off runs (estimate) |
+| scan | full scan, 8 chains a slice, 8 at the top | every chain shifts: slice 907 or 908 flops, top 4,383 to 4,388 through slices 0 to 3 and then the top's own flops | `make scan-shift` |
+| power | reported | 426.3 mW for the block: 89.5 mW a slice and 68.3 mW at the top (workload, typical corner) | both sign-off runs (estimate) |
 | coverage | 90% of lines and branches | 100% of lines and 99.7% of branches | slice sign-off |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow and the sign-off routing check | both sign-off runs |
 
@@ -61,11 +61,17 @@ Tools that the project needs, all installed on the build machine: the `signoff` 
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASECOMMIT. It rests on the databases of the second closure pass (run record Second closure pass): the slice of flow commits c3ca718 to f32159c and the top of flow commits 36eb540 to f32159c, both on RTL commit 1774f65, built by the make stages named there and not by one `make signoff` from a clean checkout. `signoff run signoff/NAME.toml --release` ran at both levels on these databases: the slice says SLICERELEASE and the top says TOPRELEASE. **Neither level is signed off**; the release goes out from the best routed databases, with these misses:
+Release 1.0 is the commit that brings in this section. No file that builds a database changed after commit f32159c; later commits add documents, the scan shift simulation's model of the SLVT clock gate and the sign-off record to the hand-off views. The release rests on the databases of the second closure pass (run record Second closure pass): the slice of flow commits c3ca718 to f32159c and the top of flow commits 36eb540 to f32159c, both on RTL commit 1774f65, built by the make stages named there and not by one `make signoff` from a clean checkout. `signoff run signoff/NAME.toml --release` ran at both levels on these databases: the slice says SIGNOFF FAIL with slack failed (28 passed), and the top says SIGNOFF FAIL with slack, clocks, electrical, levels and record failed (25 passed; its record check compared the figures of the first closure pass, since this pass's recorded run of the top was still running). **Neither level is signed off**; the release goes out from the best routed databases, with these misses:
 
-RELEASEMISSES
+- Slice setup: -15.0 ps at 2 endpoints (`ireq_ready` into the index request register). The ECO's new routing moved an input path from +0.9 ps to -36.3 ps, and the trim's threshold swaps took it back to -15.0 ps with no LVT cell left on the worst paths.
+- Slice hold: -4.6 ps at FF at 3 record SRAM inputs. The record SRAMs' own clock buffers now drive 70 to 105 um of wire and clock them up to 40.6 ps after their registers at FF.
+- Top setup: -466.9 ps at 310 endpoints, and -510.9 ps in flat timing: the index request and grant cross the spine and come back in one cycle, which needs a pipeline stage in the RTL. The top's new routing after its ECO moved setup from -289.7 ps to -466.8 ps.
+- Top hold: -0.6 ps at SS, -24.8 ps at FF (97 endpoints) and -50.9 ps in shift mode (`axi_awvalid` into `u_axi_regs`).
+- Top slew and capacitance: 398 pins over 320 ps at SS (up to 749.7 ps, into the fill centre station) and 25 pins over 23.04 fF, left by the ECO's new routing.
+- Top clock slew: 37 pins at 181.0 ps against 60 ps at TT, at the index response crossbar's registers for slice 3.
+- Own checks: flat timing (above, and hold -40.9 ps at `ft_in`), 42 port budget items, the clock report (record SRAMs late at FF; the top's registers 14 to 54 ps ahead of the slices'), and slice utilization at 52.25% against 52%.
 
-`make handoff` writes the hand-off views of this release into `build/handoff` (HANDOFFLIST). `signoff/pending` lists every miss with its figure and cause.
+`make handoff` writes the hand-off views of this release into `build/handoff` (for each level its GDS, where the top's is the assembled block, its LEF, its Liberty at SS, TT and FF, its netlist, SPEF, the SDC of both modes and its sign-off report, and the sign-off record `runs/signoff.csv` and the bus plan tables; it ran on this release's databases in the working build, not from a clean checkout, and wrote all of these). `signoff/pending` lists every miss with its figure and cause.
 
 ## Documents
 
@@ -74,8 +80,9 @@ RELEASEMISSES
 | `doc/plan.rst` | the design plan: specification, floorplan, clocking, static drop and budgets |
 | `doc/interface.rst` | ports, memory formats, registers, latencies and ordering rules |
 | `doc/integration.rst` | what chip integration needs to place and time the block |
+| `doc/bus_plan_tables.rst` | the bus plan's stations, wires, repeaters and slack, generated by `make bus-plan` |
 | `doc/slice.rst` | the slice's internal units and links |
 | `doc/design_review.rst` | the review findings and what covers each |
 | `doc/model_check.rst` | the Murphi models and their results |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table and a record of each run that decided something, with the generated cell class and slice model comparison tables |
 | `signoff/` | the sign-off configuration of each level, the specification's limits, and the open items |
