@@ -232,6 +232,16 @@ Cells: 49,510 standard cells at the top without fillers (37,049 without
 taps either; 5,321 hold buffers, 6,351 repair buffers, 1,538 clock cells),
 193,561 in the block without fillers, taps and decaps (191,650 before).
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` ran on the same databases, each
+with ``--out build/release/NAME``: the slice says SIGNOFF FAIL with slack
+failed (28 passed), and the top SIGNOFF FAIL with slack, clocks, electrical,
+levels and record failed (25 passed). The top's release ran beside its
+recorded run, so its record check compared the figures of the first closure
+pass. The top's drc on the assembled block passed there in 3,001 s.
+
 Runs outside a plain make
 -------------------------
 

@@ -19,16 +19,16 @@ plr_top,bench_cycles,4614
 plr_top,bench_peak_tri_per_cycle,4
 plr_top,bench_peak_window_end_ns,3316.88
 plr_top,bench_peak_window_start_ns,1441.88
-plr_top,cell_area_um2,5045.99
+plr_top,cell_area_um2,5461.86
 plr_top,core_area_um2,179563
 plr_top,die_area_um2,180690
 plr_top,excepted_endpoints,16
 plr_top,exceptions,8
-plr_top,hold_slack_ns,-0.063778
+plr_top,hold_slack_ns,-0.050878
 plr_top,max_delays_ns,0.9375
 plr_top,period_ns,0.9375
-plr_top,power_mw,66.6205
-plr_top,setup_slack_ns,-0.219278
+plr_top,power_mw,426.298
+plr_top,setup_slack_ns,-0.466871
 plr_top,synth_cells,22624
-plr_top,timed_endpoints,35307
-plr_top,wire_length_um,743310
+plr_top,timed_endpoints,35309
+plr_top,wire_length_um,832339
