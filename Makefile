@@ -32,6 +32,8 @@ ORFS += $(ORFS_ARGS)
 endif
 SLICE_SDC ?= flow/sdc/plr_slice.func.sdc
 TOP_SDC ?= flow/sdc/plr_top.func.sdc
+SLICE_SHIFT_SDC ?= flow/sdc/plr_slice.shift.sdc
+TOP_SHIFT_SDC ?= flow/sdc/plr_top.shift.sdc
 
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/plr_slice/config.mk \
   PLR_SDC=$(abspath $(SLICE_SDC)) \
@@ -104,23 +106,33 @@ route-slice: cts-slice
 FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_final.spef
 
 # flow/eco.tcl writes eco/5_route.odb itself when it added no cells, and
-# otherwise eco/4_cts.odb, which the flow's route stage then takes. It runs
-# in three sessions: setup and slew with both corners, then hold with the
-# slow and with the fast corner alone ($(1) is the level's ORFS command,
-# $(2) its build folder).
-eco_step = $(1) PLR_ECO_DIR=$(abspath $(2))/eco PLR_ECO_STEP=$(3) $(4) \
+# otherwise eco/5_4_eco_placed.odb, which its route session replays onto the
+# routed level, routing only the nets that changed. It runs in three
+# sessions before that: setup and slew with both corners, then hold with
+# the slow and with the fast corner alone ($(1) is the level's ORFS
+# command, $(2) its build folder).
+# A register or clock gate farther than PLR_ECO_CLOCK_REACH um from its
+# clock driver gets a leaf buffer of its own in the ECO (flow/eco.tcl).
+PLR_ECO_CLOCK_REACH = 75
+eco_step = $(1) PLR_ECO_DIR=$(abspath $(2))/eco PLR_ECO_STEP=$(3) PLR_ECO_CLOCK_REACH=$(PLR_ECO_CLOCK_REACH) $(4) \
   RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(3) run
 eco_steps = $(call eco_step,$(1),$(2),setup,) && $(call eco_step,$(1),$(2),hold,CORNERS=ss) && \
-  $(call eco_step,$(1),$(2),last,CORNERS=ff)
-SLICE_ECO_ORFS = $(SLICE_ORFS) RESULTS_DIR=$(abspath $(SLICE_DIR))/eco \
-  LOG_DIR=$(abspath $(SLICE_DIR))/eco/logs REPORTS_DIR=$(abspath $(SLICE_DIR))/eco/reports
+  $(call eco_step,$(1),$(2),shift,PLR_SDC=$(abspath $(3))) && $(call eco_step,$(1),$(2),last,CORNERS=ff)
+# The route session runs again, at most four times, while the detailed
+# router stops on pins without access points (DRT-1231); each run frees the
+# nets of the pins named so far (flow/eco.tcl, eco_route)
+eco_route = for attempt in 1 2 3 4; do \
+    if $(call eco_step,$(1),$(2),route,); then break; fi; \
+    grep -o 'DRT-1231\] Pin [^ ]* does not' $(2)/logs/5_4_eco_route.log | cut -d' ' -f3 >> $(2)/eco/5_4_eco_free_pins.txt || exit 1; \
+    if [ \$$attempt = 4 ]; then exit 1; fi; \
+  done
 
 eco-slice: route-slice
 	$(RUN_STAGE) $(SLICE_DIR)/eco/5_route.odb \
 	  "rm -rf $(SLICE_DIR)/eco && mkdir -p $(SLICE_DIR)/eco/logs $(SLICE_DIR)/eco/reports && \
-	   $(call eco_steps,$(SLICE_ORFS),$(SLICE_DIR)) && \
-	   if [ -f $(SLICE_DIR)/eco/4_cts.odb ]; then $(SLICE_ECO_ORFS) do-route; fi" \
-	  $(SLICE_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(SLICE_SDC)
+	   $(call eco_steps,$(SLICE_ORFS),$(SLICE_DIR),$(SLICE_SHIFT_SDC)) && \
+	   if [ -f $(SLICE_DIR)/eco/5_4_eco_placed.odb ]; then $(call eco_route,$(SLICE_ORFS),$(SLICE_DIR)); fi" \
+	  $(SLICE_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(SLICE_SDC) $(SLICE_SHIFT_SDC)
 
 # After the ECO's new routing, a copy of the level gets one more round of
 # threshold swaps for setup, which keeps every wire (flow/eco.tcl, step trim)
@@ -194,15 +206,13 @@ route-top: cts-top
 	$(RUN_STAGE) $(TOP_DIR)/5_route.odb "$(TOP_PLACE_ORFS) do-route" \
 	  $(TOP_DIR)/4_cts.odb.key flow/closure.mk
 
-TOP_ECO_ORFS = $(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_DIR))/eco \
-  LOG_DIR=$(abspath $(TOP_DIR))/eco/logs REPORTS_DIR=$(abspath $(TOP_DIR))/eco/reports
 
 eco-top: route-top
 	$(RUN_STAGE) $(TOP_DIR)/eco/5_route.odb \
 	  "rm -rf $(TOP_DIR)/eco && mkdir -p $(TOP_DIR)/eco/logs $(TOP_DIR)/eco/reports && \
-	   $(call eco_steps,$(TOP_PLACE_ORFS),$(TOP_DIR)) && \
-	   if [ -f $(TOP_DIR)/eco/4_cts.odb ]; then $(TOP_ECO_ORFS) do-route; fi" \
-	  $(TOP_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
+	   $(call eco_steps,$(TOP_PLACE_ORFS),$(TOP_DIR),$(TOP_SHIFT_SDC)) && \
+	   if [ -f $(TOP_DIR)/eco/5_4_eco_placed.odb ]; then $(call eco_route,$(TOP_PLACE_ORFS),$(TOP_DIR)); fi" \
+	  $(TOP_DIR)/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC) $(TOP_SHIFT_SDC)
 
 # The top's GDS is the assembled block, with the routed slice merged in
 trim-top: eco-top

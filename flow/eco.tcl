@@ -1,49 +1,73 @@
 # ECO on the routed database: setup, slew, capacitance and hold repair with
 # extracted parasitics, and a new routing only where cells were added.
 #
-# It runs in three sessions (PLR_ECO_STEP). The first, with both corners,
-# swaps thresholds for setup and repairs slew and capacitance. Hold is then
-# repaired in a session with the slow corner alone and one with the fast
-# corner alone, since with both corners loaded a divided clock takes the
-# slow corner's latency up to its divider at the fast corner too: at the
-# top, repair then chased clk_axi hold misses of -216.5 ps that read +24.4 ps
-# with the fast corner alone (run record Top closure on the clock trunk).
-# The last session places the new cells and hands the level to the route
-# stage. After that new routing, a fourth session (trim) on a copy of the
-# routed level swaps thresholds once more for setup, which keeps every wire,
-# and takes back any swap that breaks hold: on the slice, the new routing
-# moved one input path from +0.9 ps to -36.3 ps.
+# It runs in sessions (PLR_ECO_STEP). The first, with both corners, swaps
+# thresholds for setup and repairs slew and capacitance. Hold is then
+# repaired in a session with the slow corner alone, one in scan shift mode
+# with both corners (its SDC holds scan_en and test_mode high, and defines
+# no divided clock), and one with the fast corner alone, since with both
+# corners loaded a divided clock takes the slow corner's latency up to its
+# divider at the fast corner too: at the top, repair then chased clk_axi
+# hold misses of -216.5 ps that read +24.4 ps with the fast corner alone
+# (run record Top closure on the clock trunk).
+# The last session places the new cells. A route session then replays the
+# ECO's cells and connections onto a fresh copy of the routed level and
+# routes only the nets whose connections changed, so that every other wire
+# stays as it was routed. Until the third closure pass every signal net was
+# routed again instead: at the top that took 51 minutes, needed 15 extra
+# global-routing iterations and moved setup from -289.7 ps to -466.8 ps.
+# After the new routing, a fourth session (trim) on a copy of the routed
+# level swaps thresholds once more for setup, which keeps every wire, and
+# takes back any swap that breaks hold.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_dir $::env(PLR_ECO_DIR)
 set step $::env(PLR_ECO_STEP)
 set eco_name [file tail $eco_dir]
-if { $step in { setup trim } } {
+set ::clock_tree_built 1
+if { $step in { setup trim route } } {
   load_design 5_route.odb 5_route.sdc
 } elseif { $step in { hold last } } {
   load_design $eco_name/5_4_eco.odb $eco_name/5_4_eco.sdc
+} elseif { $step eq "shift" } {
+  # Shift mode's constraints alone: on top of functional mode's, clk_axi
+  # would stay a divided clock
+  file copy -force [lindex $::env(PLR_SDC) 0] $eco_dir/5_4_eco_shift.sdc
+  load_design $eco_name/5_4_eco.odb $eco_name/5_4_eco_shift.sdc
 } else {
-  error "eco: PLR_ECO_STEP is $step, not setup, hold, last or trim"
+  error "eco: PLR_ECO_STEP is $step, not setup, hold, shift, last, route or trim"
 }
 set block [ord::get_db_block]
 file mkdir $eco_dir
 
+# The flow's own stages bar the platform's and the project's DONT_USE_CELLS
+# in each script, and load.tcl does not. Without this, the first ECO's slew
+# repair at the top put 109 of its wire repeaters on HB1xp67 delay cells:
+# one of them, on the index request wire to slice 3, drove 35 fF with
+# 592 ps of slew and cost that path about 300 ps (run record Third
+# closure pass).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Constraints against the built tree, with scan enable and test mode free
-# as in the repair after the tree
-set ::clock_tree_built 1
+# as in the repair after the tree, except in the shift session
 foreach sdc $::env(PLR_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports {scan_en test_mode}]
+if { $step ne "shift" } {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 
-# Extracted parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $eco_dir/5_4_eco_${step}.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# Extracted parasitics, read for each corner. The route session extracts
+# nothing, since it writes the routed database that the level keeps.
+if { $step ne "route" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $eco_dir/5_4_eco_${step}.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc eco_report { when } {
@@ -94,7 +118,7 @@ if { $step eq "setup" } {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   close $stream
-} elseif { $step ne "trim" } {
+} elseif { $step in { hold shift last } } {
   set stream [open $masters_file]
   foreach line [split [read $stream] \n] {
     if { $line ne "" } {
@@ -134,6 +158,109 @@ proc eco_vt_round { } {
   }
   return $swapped
 }
+# Clock nets that reach far from their driver. At the top the tree builder
+# clustered slice 3's return registers beside its pins with registers of
+# the same clock gate beside the index banks, 200 um away, and 37 clock pins
+# read 181 ps of slew at TT against 60 ps. Registers farther than
+# PLR_ECO_CLOCK_REACH (um) from their driver are grouped, each group within
+# 30 um of its farthest member and of at most 16, and each group gets a
+# BUFx8 at its centroid. SRAMs, slices, clock gates and clock buffers keep
+# their drivers, since a new stage ahead of them moves a whole balanced
+# branch: a BUFx12 halfway along the 315 um from a region gate to a clone
+# of the next one clocked a dispatch slot's registers 150 ps earlier, which
+# the balance had matched to that wire, and hold then missed by 190.7 ps at
+# SS. The new cells are placed and routed with the others.
+proc eco_clock_buffer { master x y load_iterms } {
+  set block [ord::get_db_block]
+  set name eco_clk_$::eco_clock_count
+  incr ::eco_clock_count
+  set net [[lindex $load_iterms 0] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set new_net [odb::dbNet_create $block ${name}_clk]
+  $new_net setSigType CLOCK
+  $inst setLocation [expr { int($x) - [[$inst getMaster] getWidth] / 2 }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+  foreach iterm $load_iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+}
+
+proc eco_clock_reach { } {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set reach [expr { $::env(PLR_ECO_CLOCK_REACH) * $unit }]
+  set group_reach [expr { 30 * $unit }]
+  set ::eco_clock_count 0
+  set split_nets 0
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" && ![$net isSpecial] } {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master getType] eq "BLOCK" } {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr { abs($x - $dx) + abs($y - $dy) }]
+      if { [regexp {^(SDF|DFF)} [$master getName]] && $distance > $reach } {
+        lappend far [list $iterm $x $y $distance]
+      }
+    }
+    if { [llength $far] } {
+      incr split_nets
+    }
+    while { [llength $far] } {
+      set far [lsort -real -decreasing -index 3 $far]
+      lassign [lindex $far 0] seed sx sy
+      set members {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if { abs($x - $sx) + abs($y - $sy) <= $group_reach && [llength $members] < 16 } {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $members {
+        set sum_x [expr { $sum_x + [lindex $entry 1] }]
+        set sum_y [expr { $sum_y + [lindex $entry 2] }]
+      }
+      eco_clock_buffer BUFx8_ASAP7_75t_L [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }] \
+        [lmap entry $members { lindex $entry 0 }]
+    }
+  }
+  puts "eco: $::eco_clock_count clock buffers added on $split_nets clock nets that reach over $::env(PLR_ECO_CLOCK_REACH) um"
+}
+if { $step eq "setup" } {
+  eco_clock_reach
+  eco_report "after the clock buffers"
+}
+
 set ::eco_swapped {}
 if { $step in { setup trim } } {
   for { set round 1 } { $round <= 5 } { incr round } {
@@ -145,11 +272,173 @@ if { $step in { setup trim } } {
   }
 }
 
+# The ECO's cells and connections, replayed onto this session's fresh copy
+# of the routed level: new cells where the last session placed them, the
+# ECO's masters, and every pin and port on the ECO's net. Returns the names
+# of the nets whose pins changed or moved.
+proc eco_replay { eco_block } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set touched [dict create]
+  set added 0
+  set swapped 0
+  set moved 0
+  foreach net [$eco_block getNets] {
+    if { [$block findNet [$net getName]] eq "NULL" } {
+      set copy [odb::dbNet_create $block [$net getName]]
+      $copy setSigType [$net getSigType]
+      dict set touched [$net getName] 1
+    }
+  }
+  foreach inst [$eco_block getInsts] {
+    set master [$db findMaster [[$inst getMaster] getName]]
+    set copy [$block findInst [$inst getName]]
+    if { $copy eq "NULL" } {
+      set copy [odb::dbInst_create $block $master [$inst getName]]
+      $copy setOrient [$inst getOrient]
+      $copy setLocation {*}[$inst getLocation]
+      $copy setPlacementStatus PLACED
+      incr added
+    } else {
+      if { [[$copy getMaster] getName] ne [$master getName] } {
+        $copy swapMaster $master
+        incr swapped
+      }
+      if { [$copy getLocation] ne [$inst getLocation] || [$copy getOrient] ne [$inst getOrient] } {
+        $copy setOrient [$inst getOrient]
+        $copy setLocation {*}[$inst getLocation]
+        incr moved
+        foreach iterm [$copy getITerms] {
+          if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+            dict set touched [[$iterm getNet] getName] 1
+          }
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net isSpecial] } {
+        continue
+      }
+      set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+      set want [expr { $net eq "NULL" ? "" : [$net getName] }]
+      set have_net [$copy_iterm getNet]
+      set have [expr { $have_net eq "NULL" ? "" : [$have_net getName] }]
+      if { $want ne $have } {
+        if { $have ne "" } {
+          $copy_iterm disconnect
+          dict set touched $have 1
+        }
+        if { $want ne "" } {
+          $copy_iterm connect [$block findNet $want]
+          dict set touched $want 1
+        }
+      }
+    }
+  }
+  foreach bterm [$eco_block getBTerms] {
+    set copy [$block findBTerm [$bterm getName]]
+    set want [expr { [$bterm getNet] eq "NULL" ? "" : [[$bterm getNet] getName] }]
+    set have [expr { [$copy getNet] eq "NULL" ? "" : [[$copy getNet] getName] }]
+    if { $want ne $have } {
+      $copy disconnect
+      $copy connect [$block findNet $want]
+      dict set touched $have 1
+      dict set touched $want 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [$eco_block findInst [$inst getName]] eq "NULL" } {
+      error "eco: [$inst getName] is in the routed level and not in the ECO's"
+    }
+  }
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$eco_block findNet [$net getName]] eq "NULL" } {
+      if { [llength [$net getITerms]] || [llength [$net getBTerms]] } {
+        error "eco: [$net getName] has pins in the routed level and is not in the ECO's"
+      }
+      dict unset touched [$net getName]
+      odb::dbNet_destroy $net
+    }
+  }
+  dict unset touched ""
+  puts "eco: replayed $added new cells, $swapped masters and $moved moved cells; [dict size $touched] nets touched"
+  return [dict keys $touched]
+}
+
+# Routes the replayed ECO: only the touched nets lose their wires, global
+# routing takes them incrementally, and the detailed router connects them
+# among the wires that stay. Fill and supply connections follow, as in the
+# flow's own route stage. The session extracts nothing, so it writes the
+# routed level directly.
+proc eco_route { eco_dir } {
+  set block [ord::get_db_block]
+  set eco_db [odb::dbDatabase_create]
+  odb::read_db $eco_db $eco_dir/5_4_eco_placed.odb
+  set eco_block [[$eco_db getChip] getBlock]
+  remove_fillers
+  global_route -start_incremental
+  set touched [eco_replay $eco_block]
+  # The detailed router takes up untouched nets beside the new cells too,
+  # and can stop on one of them with DRT-1231, a pin without an access
+  # point (on the slice, the scan enable of a flop 10 um from the nearest
+  # new cell). The Makefile then runs this session again, and the nets of
+  # the pins that it named lose their wires as well. A second routing in
+  # the same session went from 280 to 7,536 violations in its first pass.
+  set free_file $eco_dir/5_4_eco_free_pins.txt
+  if { [file exists $free_file] } {
+    set stream [open $free_file]
+    foreach pin [lsort -unique [split [string trim [read $stream]] \n]] {
+      if { ![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]
+           || [set inst [$block findInst $inst_name]] eq "NULL" } {
+        error "eco: $free_file names $pin, which is not a pin of the level"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if { $net ne "NULL" } {
+        lappend touched [$net getName]
+      }
+    }
+    close $stream
+  }
+  set destroyed 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets destroyed"
+  global_connect
+  global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_eco.rpt
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $eco_dir/reports/5_route_drc.rpt -output_maze $eco_dir/maze.log \
+    -verbose 1 -drc_report_iter_step 5 {*}$arguments
+  if { ![design_is_routed] } {
+    error "eco: the level has unrouted nets after the ECO's routing"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $eco_dir/5_route.odb
+  file copy -force $eco_dir/5_4_eco.sdc $eco_dir/5_route.sdc
+}
+
 # Slew, capacitance and hold need new cells, and so new wires. Hold is
 # repaired to PLR_ECO_HOLD_MARGIN, smaller than the flow's margin after the
 # tree, since these are routed parasitics; at zero, the sign-off
 # extraction read one endpoint 1 ps short.
-if { $step eq "trim" } {
+if { $step eq "route" } {
+  eco_route $eco_dir
+} elseif { $step eq "trim" } {
   # A swapped cell on a path that now misses hold takes its LVT master back
   set swapped {}
   foreach inst $::eco_swapped {
@@ -170,14 +459,24 @@ if { $step eq "trim" } {
   eco_report "after the trim"
   eco_write_unextracted $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route.odb
 } elseif { $step eq "setup" } {
+  # The extracted parasitics have no entry for a net that repair creates,
+  # so each new wire segment reads as ideal, and the repair sized its
+  # repeaters as if they drove nothing: HB1xp67, and BUFx2 once the delay
+  # cells were barred. On the placement estimate instead, it saw 9 of the
+  # 255 slew misses that the routed wires have. Repair therefore reads the
+  # routed parasitics, with the buffers below BUFx6f barred, the smallest
+  # that the flow's own repair put on the top's long wires.
+  set small_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_* */BUFx4f_ASAP7_75t_* */BUFx5_ASAP7_75t_*}]
+  set_dont_use $small_buffers
   repair_design_helper
+  unset_dont_use $small_buffers
   eco_report "after threshold swaps and slew repair"
   write_db $eco_dir/5_4_eco.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/5_4_eco.sdc
 } else {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin $::env(PLR_ECO_HOLD_MARGIN) -verbose
-  if { $step eq "hold" } {
+  if { $step in { hold shift } } {
     eco_report "after hold repair ($::env(CORNERS))"
     write_db $eco_dir/5_4_eco.odb
   } else {
@@ -193,11 +492,9 @@ if { $step eq "trim" } {
     }
     puts "eco: [llength $changed] cells added or resized to another width"
 
-    # A change that needs wires is routed again by the flow's own route stage in
-    # a fresh session, since a detailed routing run inside this session left
-    # thousands of design-rule markers that the router itself had not reported.
-    # New cells are placed with every other cell fixed, and every signal net
-    # loses its wires.
+    # New cells are placed with every other cell fixed, and the route session
+    # takes the placed level from here. This session's wires are not kept,
+    # since extraction rewrote them.
     if { [llength $changed] } {
       remove_fillers
       set moving {}
@@ -216,14 +513,8 @@ if { $step eq "trim" } {
         }
       }
       check_placement -verbose
-      foreach net [$block getNets] {
-        if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
       eco_report "before routing, with the old parasitics"
-      write_db $eco_dir/4_cts.odb
-      file copy -force $eco_dir/5_4_eco.sdc $eco_dir/4_cts.sdc
+      write_db $eco_dir/5_4_eco_placed.odb
     } else {
       eco_report after
       eco_write_unextracted $::env(RESULTS_DIR)/5_route.odb $eco_dir/5_route.odb
