@@ -32,6 +32,7 @@ for level in ${CI_LEVELS:-plr_slice plr_top}; do
 done
 
 step checks_selftest make checks-selftest
+step unit sh tests/unit/run.sh
 step scan_selftest make scan-shift-selftest
 # Three seeds keep the step short, and make signoff runs all 24
 step latency make --no-print-directory -C tests/latency latency fillwait SEEDS="1 2 3"

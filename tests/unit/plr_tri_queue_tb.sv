@@ -121,6 +121,7 @@ module plr_tri_queue_tb;
   int           collisions = 0;
   int           fill_deferred = 0;
   int           set_range = 4;
+  bit           directed = 1'b0;
   logic         running = 1'b0;
 
   always @(posedge clk) begin
@@ -264,7 +265,12 @@ module plr_tri_queue_tb;
 
   always @(negedge clk) begin
     cycle++;
+    if (!directed) begin
+      random_cycle();
+    end
+  end
 
+  task automatic random_cycle();
     // What the last edge took
     if (running) begin
       if (sent_to >= 0) begin
@@ -416,7 +422,7 @@ module plr_tri_queue_tb;
       entry_valid = 1'b0;
       record_valid = 1'b0;
     end
-  end
+  endtask
 
   task automatic run(input int n);
     repeat (n) @(posedge clk);
@@ -441,6 +447,89 @@ module plr_tri_queue_tb;
     stop_new = 1'b0;
   endtask
 
+  // One group from the lookup, taken on the next edge
+  task automatic send_group(input logic starts, input logic completes, input logic [2:0] corner,
+                            input logic [9:0] slot0, input logic [9:0] slot1, input logic [9:0] slot2,
+                            input logic empty);
+    @(negedge clk);
+    entry_valid = 1'b1;
+    entry_first = starts;
+    entry_final = completes;
+    entry_corner = corner;
+    entry_slot = '{slot0, slot1, slot2};
+    entry_wait = 3'd0;
+    entry_dup = 3'd0;
+    entry_attr = 4'd0;
+    entry_last = empty;
+    entry_empty = empty;
+    @(negedge clk);
+    entry_valid = 1'b0;
+    entry_first = 1'b0;
+  endtask
+
+  task automatic expect_used(input logic [15:0] used, input string when);
+    #0.2;
+    if (probe_hold_used !== used || probe_next_used !== used) begin
+      fail($sformatf("%s: probe used %h %h, expected %h", when, probe_hold_used, probe_next_used, used));
+    end
+  endtask
+
+  // A queued entry holds only the corners that its groups have entered.
+  // Every entry first takes a triangle whose corner 2 lies in the probed
+  // sets, so that the later groups find that slot left over in the entry.
+  task automatic probes_count_entered_corners();
+    logic [9:0] other0;
+    logic [9:0] other1;
+    logic [9:0] stale;
+    logic [9:0] corner0;
+    logic [9:0] corner1;
+    logic [9:0] corner2;
+    int         guard;
+
+    other0 = {2'd0, 6'd9, 2'd0};
+    other1 = {2'd1, 6'd9, 2'd1};
+    stale = {2'd2, 6'd5, 2'd1};
+    corner0 = {2'd0, 6'd5, 2'd2};
+    corner1 = {2'd1, 6'd5, 2'd3};
+    corner2 = {2'd0, 6'd5, 2'd0};
+    directed = 1'b1;
+    record_valid = 1'b0;
+    out_ready = 1'b1;
+    probe_hold_set = {4{6'd5}};
+    probe_next_set = {4{6'd5}};
+
+    // Stale slots in every entry
+    for (int e = 0; e < DEPTH; e++) begin
+      send_group(1'b1, 1'b1, 3'b111, other0, other1, stale, 1'b0);
+    end
+    guard = 0;
+    while (!idle && guard < 100) begin
+      run(1);
+      guard++;
+    end
+    @(negedge clk);
+    expect_used(16'h0000, "queue empty");
+
+    // Empty beats and split triangles through every entry
+    for (int e = 0; e < DEPTH; e++) begin
+      send_group(1'b1, 1'b1, 3'b000, other0, other1, stale, 1'b1);
+      expect_used(16'h0000, "empty beat");
+      send_group(1'b1, 1'b0, 3'b011, corner0, corner1, stale, 1'b0);
+      expect_used(16'h0084, "first group of a split triangle");
+      send_group(1'b0, 1'b1, 3'b100, corner0, corner1, corner2, 1'b0);
+      expect_used(16'h0085, "final group of a split triangle");
+    end
+    guard = 0;
+    while (!idle && guard < 100) begin
+      run(1);
+      guard++;
+    end
+    if (!idle || queue_free != 4'(DEPTH)) begin
+      fail("queue not empty after the directed groups");
+    end
+    directed = 1'b0;
+  endtask
+
   initial begin
     for (int s = 0; s < 1024; s++) begin
       slot_state[s] = FILLED;
@@ -452,6 +541,7 @@ module plr_tri_queue_tb;
     @(negedge clk);
     rst_n = 1'b1;
     run(3);
+    probes_count_entered_corners();
 
     // Every slot written once, then random traffic
     for (int s = 0; s < 1024; s++) begin

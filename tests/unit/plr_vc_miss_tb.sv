@@ -83,6 +83,7 @@ module plr_vc_miss_tb;
   int          spurious = 0;
   bit          real_fill = 1'b0;
   bit          stop_alloc = 1'b0;
+  bit          directed = 1'b0;
   logic        running = 1'b0;
   logic        last_vreq_valid = 1'b0;
   logic        last_vreq_ready = 1'b0;
@@ -119,6 +120,12 @@ module plr_vc_miss_tb;
   // Drive in the middle of each cycle, check the outputs of the last edge
   always @(negedge clk) begin
     cycle++;
+    if (!directed) begin
+      random_cycle();
+    end
+  end
+
+  task automatic random_cycle();
     if (!running) begin
       if (vreq_valid || record_valid || vc_alloc) begin
         fail("valid output in reset");
@@ -294,7 +301,7 @@ module plr_vc_miss_tb;
       vfill_valid = 1'b0;
       alloc_valid = 4'd0;
     end
-  end
+  endtask
 
   task automatic run(input int n);
     repeat (n) @(posedge clk);
@@ -343,11 +350,78 @@ module plr_vc_miss_tb;
     misses.delete();
   endtask
 
+  // Eight allocations in two cycles after a reset. From the third request
+  // on, both rows wait, and each request takes the first waiting entry after
+  // the one before it.
+  task automatic requests_follow_round_robin();
+    logic [3:0] tags [$];
+    bit         waiting [16];
+    int         guard;
+
+    directed = 1'b1;
+    vreq_ready = 1'b1;
+    vfill_valid = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    run(3);
+
+    // Two full rows of allocations
+    for (int row = 0; row < 2; row++) begin
+      @(negedge clk);
+      alloc_valid = 4'hf;
+      for (int b = 0; b < 4; b++) begin
+        alloc_index[16 * b +: 16] = {8'h40 + 8'(row), 6'(b), 2'(b)};
+        alloc_way[2 * b +: 2] = 2'(row);
+      end
+    end
+    @(negedge clk);
+    alloc_valid = 4'd0;
+
+    // Requests in the order they leave
+    guard = 0;
+    while (tags.size() < 8 && guard < 40) begin
+      if (vreq_valid) begin
+        tags.push_back(vreq_tag);
+      end
+      @(negedge clk);
+      guard++;
+    end
+    if (tags.size() != 8) begin
+      fail($sformatf("%0d requests for 8 allocations", tags.size()));
+    end
+
+    // Round robin over the entries still waiting
+    foreach (waiting[t]) begin
+      waiting[t] = 1'b0;
+    end
+    foreach (tags[i]) begin
+      waiting[tags[i]] = 1'b1;
+    end
+    for (int i = 1; i < tags.size(); i++) begin
+      logic [3:0] next;
+      waiting[tags[i - 1]] = 1'b0;
+      next = tags[i - 1] + 4'd1;
+      for (int step = 0; step < 16 && !waiting[next]; step++) begin
+        next++;
+      end
+      if (i >= 2 && tags[i] !== next) begin
+        fail($sformatf("request %0d has tag %0d after tag %0d, expected %0d", i + 1, tags[i], tags[i - 1], next));
+      end
+    end
+
+    // The entries stay taken until the reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    run(4);
+    directed = 1'b0;
+  endtask
+
   initial begin
     for (int t = 0; t < 16; t++) begin
       tag_owner[t] = -1;
     end
     run(4);
+    requests_follow_round_robin();
     @(negedge clk);
     rst_n = 1'b1;
     run(3);

@@ -3,7 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/slice_rtl/unit}
-benches=${*:-"plr_ft_station plr_rast_out plr_mreq_arb plr_list_fetch plr_range_expand plr_index_req plr_vc_miss plr_tri_queue plr_vc_lookup"}
+benches=${*:-"plr_ft_station plr_rast_out plr_mreq_arb plr_list_fetch plr_range_expand plr_index_req plr_vc_miss plr_tri_queue plr_vc_lookup plr_slice"}
 rtl=${RTL:-$root/rtl}
 gate="$rtl/plr_clock_gate.sv $root/tb/cells/ICGx1_ASAP7_75t_L.sv"
 mkdir -p "$build"
@@ -14,6 +14,11 @@ for bench in $benches; do
     plr_range_expand) units="$rtl/plr_range_expand.sv $rtl/plr_rf_128x64.sv $root/macros/fakeregfile_128x64.sv" ;;
     plr_tri_queue)    units="$rtl/plr_tri_queue.sv $rtl/plr_sram_256x64.sv $root/macros/fakeram_256x64.sv" ;;
     plr_vc_lookup)    units="$rtl/plr_vc_lookup.sv $rtl/plr_rf_64x64.sv $root/macros/fakeregfile_64x64.sv" ;;
+    plr_slice)        units="$rtl/plr_slice.sv $rtl/plr_list_fetch.sv $rtl/plr_range_expand.sv $rtl/plr_index_req.sv \
+                        $rtl/plr_vc_lookup.sv $rtl/plr_vc_miss.sv $rtl/plr_tri_queue.sv $rtl/plr_rast_out.sv \
+                        $rtl/plr_mreq_arb.sv $rtl/plr_ft_station.sv $rtl/plr_rf_128x64.sv $rtl/plr_rf_64x64.sv \
+                        $rtl/plr_sram_256x64.sv $root/macros/fakeregfile_128x64.sv $root/macros/fakeregfile_64x64.sv \
+                        $root/macros/fakeram_256x64.sv" ;;
     *)                units="$rtl/$bench.sv" ;;
   esac
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
