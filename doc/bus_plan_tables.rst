@@ -1,6 +1,6 @@
 ..
    Generated file: written by make bus-plan (scripts/bus_plan.tcl and
-   scripts/bus_plan.py) on the databases of the run record Second closure pass,
+   scripts/bus_plan.py) on the databases of the run record Third closure pass,
    with the slack of make flat-timing on the same databases, and copied here
    unchanged below the title.
 
@@ -77,12 +77,12 @@ holds four slices. Nets without a wire: 0 at the top, 0 in the slice.
 ===========  =========  =======  ======  =======  ======  ======  =====  =======
 bus          where      M2       M3      M4       M5      M6      M7     total
 ===========  =========  =======  ======  =======  ======  ======  =====  =======
-fill         top        101,424  42,882  100,483  19,111  78,620  493    343,012
-index        top        41,932   32,195  33,063   18,259  46,064  2,112  173,625
-feedthrough  top        2,809    259     6,183    68      5,803   0      15,121
-fill         one slice  440      1,732   369      1,014   24      0      3,578
-index        one slice  710      511     1,298    138     355     0      3,011
-feedthrough  one slice  5,636    4,711   18,410   2,069   32,217  0      63,043
+fill         top        102,292  41,300  100,300  17,528  77,914  529    339,863
+index        top        41,904   31,284  32,846   17,759  46,299  1,962  172,055
+feedthrough  top        2,803    259     6,188    68      5,803   0      15,121
+fill         one slice  434      1,732   374      1,012   23      0      3,576
+index        one slice  718      510     1,282    137     360     0      3,006
+feedthrough  one slice  5,531    4,712   18,163   2,237   32,574  0      63,217
 ===========  =========  =======  ======  =======  ======  ======  =====  =======
 
 Hops at the top. A hop runs from the outputs of one station through logic and repeaters to the
@@ -90,119 +90,119 @@ next registers, memories, slices or ports, and ends that belong to no station ar
 Repeaters are the buffers and delay cells on the way, and their spacing is the distance from the
 cell that drives each one. Slack in ps is the worst of the hop's flat timing stage, func mode.
 
-===========  ====================  ===========================  ====  =========  =========  =============================================================================  ==========  ========  =======  =======
-bus          from                  to                           bits  repeaters  in series  cell types                                                                     spacing um  setup SS  hold SS  hold FF
-===========  ====================  ===========================  ====  =========  =========  =============================================================================  ==========  ========  =======  =======
-fill         fabric port           fill edge register           266   752        4          BUF 299 (x2 to x12, 128 SLVT), HB1 2 (xp67, 2 SLVT), HB4 451 (xp67, 262 SLVT)  11.91       -         -        -
-fill         fabric port           other: u_fill_bus            1     1          1          BUF 1 (x12, 1 SLVT)                                                            7.99        -         -        -
-fill         fill centre station   bank 0                       258   370        6          BUF 305 (x2 to x16f, 8 SLVT), HB1 2 (xp67, 2 SLVT), HB4 63 (xp67, 6 SLVT)      42.81       -         -        -
-fill         fill centre station   bank 1                       258   333        6          BUF 268 (x2 to x16f, 6 SLVT), HB1 2 (xp67, 2 SLVT), HB4 63 (xp67, 6 SLVT)      41.04       -         -        -
-fill         fill centre station   bank 2                       258   319        3          BUF 256 (x2 to x16f, 1 SLVT), HB4 63 (xp67, 6 SLVT)                            38.96       -         -        -
-fill         fill centre station   bank 3                       258   355        4          BUF 292 (x2 to x16f, 1 SLVT), HB4 63 (xp67, 6 SLVT)                            39.71       -         -        -
-fill         fill centre station   slice 0                      262   652        6          BUF 586 (x2 to x16f, 13 SLVT), HB1 3 (xp67, 3 SLVT), HB4 63 (xp67, 6 SLVT)     66.91       -3.6      281.3    155.8
-fill         fill centre station   slice 1                      262   541        5          BUF 475 (x2 to x16f, 10 SLVT), HB1 3 (xp67, 3 SLVT), HB4 63 (xp67, 6 SLVT)     59.03       128.8     208.7    94.7
-fill         fill centre station   slice 2                      262   477        4          BUF 413 (x2 to x16f, 1 SLVT), HB1 1 (xp67, 1 SLVT), HB4 63 (xp67, 6 SLVT)      54.22       134.1     149.6    51.5
-fill         fill centre station   slice 3                      262   715        6          BUF 650 (x2 to x16f, 2 SLVT), HB1 2 (xp67, 2 SLVT), HB4 63 (xp67, 6 SLVT)      68.42       -38.6     279.3    157.4
-fill         fill centre station   other: u_dispatch            8     5          4          BUF 5 (x2 to x6f, 2 SLVT)                                                      10.58       -         -        -
-fill         fill edge register    fill centre station          265   928        6          BUF 895 (x2 to x16f), HB1 24 (xp67, 10 SLVT), HB4 9 (xp67)                     65.9        330.6     196.0    94.8
-fill         fill edge register    other: top level of plr_top  2     1          1          BUF 1 (x6f)                                                                    1.31        -         -        -
-fill         fill edge register    other: u_counters            2     1          1          BUF 1 (x6f)                                                                    1.31        -         -        -
-fill         fill edge register    other: u_dispatch            208   484        6          BUF 462 (x2 to x16f, 2 SLVT), HB1 14 (xp67, 10 SLVT), HB4 8 (xp67)             58.29       -         -        -
-fill         fill edge register    other: u_fab_arb             1     13         5          BUF 13 (x2 to x16f, 9 SLVT)                                                    12.4        -         -        -
-fill         fill edge register    other: u_fill_bus            3     11         4          BUF 11 (x2 to x16f)                                                            65.3        -         -        -
-index        bank 0                bank 0                       6     6          2          BUF 6 (x2 to x6f, 1 SLVT)                                                      12.34       -         -        -
-index        bank 0                bank-side register 0         134   39         2          BUF 30 (x6f to x12, 30 SLVT), HB1 9 (xp67, 6 SLVT)                             55.17       5.5       16.8     11.5
-index        bank 0                bank-side register 1         134   0          0                                                                                         -           5.5       16.8     11.5
-index        bank 0                bank-side register 2         134   64         3          BUF 61 (x2 to x6f), HB1 3 (xp67, 2 SLVT)                                       63.67       5.5       16.8     11.5
-index        bank 0                bank-side register 3         134   39         3          BUF 39 (x2 to x12, 1 SLVT)                                                     58.97       5.5       16.8     11.5
-index        bank 1                bank 1                       6     8          2          BUF 8 (x2 to x6f, 1 SLVT)                                                      7.66        -         -        -
-index        bank 1                bank-side register 0         134   39         2          BUF 30 (x6f to x12, 30 SLVT), HB1 9 (xp67, 6 SLVT)                             55.17       5.5       16.8     11.5
-index        bank 1                bank-side register 1         134   0          0                                                                                         -           5.5       16.8     11.5
-index        bank 1                bank-side register 2         134   64         3          BUF 61 (x2 to x6f), HB1 3 (xp67, 2 SLVT)                                       63.67       5.5       16.8     11.5
-index        bank 1                bank-side register 3         134   39         3          BUF 39 (x2 to x12, 1 SLVT)                                                     58.97       5.5       16.8     11.5
-index        bank 2                bank 2                       6     7          2          BUF 7 (x2 to x6f, 4 SLVT)                                                      38.6        -         -        -
-index        bank 2                bank-side register 0         134   39         2          BUF 30 (x6f to x12, 30 SLVT), HB1 9 (xp67, 6 SLVT)                             55.17       5.5       16.8     11.5
-index        bank 2                bank-side register 1         134   0          0                                                                                         -           5.5       16.8     11.5
-index        bank 2                bank-side register 2         134   64         3          BUF 61 (x2 to x6f), HB1 3 (xp67, 2 SLVT)                                       63.67       5.5       16.8     11.5
-index        bank 2                bank-side register 3         134   39         3          BUF 39 (x2 to x12, 1 SLVT)                                                     58.97       5.5       16.8     11.5
-index        bank 3                bank 3                       6     12         5          BUF 12 (x2 to x6f, 9 SLVT)                                                     33.96       -         -        -
-index        bank 3                bank-side register 0         134   42         3          BUF 33 (x2 to x12, 32 SLVT), HB1 9 (xp67, 6 SLVT)                              54.32       5.5       16.8     11.5
-index        bank 3                bank-side register 1         134   7          2          BUF 7 (x2 to x5, 4 SLVT)                                                       119.96      5.5       16.8     11.5
-index        bank 3                bank-side register 2         134   71         4          BUF 68 (x2 to x6f, 4 SLVT), HB1 3 (xp67, 2 SLVT)                               69.22       5.5       16.8     11.5
-index        bank 3                bank-side register 3         134   46         3          BUF 46 (x2 to x12, 5 SLVT)                                                     68.26       5.5       16.8     11.5
-index        bank-side register 0  return register 0            70    88         3          BUF 72 (x2 to x12f), HB1 5 (xp67), HB4 11 (xp67)                               43.73       -         -        -
-index        bank-side register 0  other: u_irsp_xbar           1     0          0                                                                                         -           -         -        -
-index        bank-side register 1  return register 1            70    1          1          HB1 1 (xp67)                                                                   4.38        -         -        -
-index        bank-side register 1  other: u_irsp_xbar           1     0          0                                                                                         -           -         -        -
-index        bank-side register 2  return register 2            70    12         1          BUF 4 (x2), HB4 8 (xp67)                                                       13.42       -         -        -
-index        bank-side register 2  other: u_irsp_xbar           1     0          0                                                                                         -           -         -        -
-index        bank-side register 3  return register 3            70    157        4          BUF 156 (x2 to x12f), HB1 1 (xp67)                                             54.77       -         -        -
-index        bank-side register 3  other: u_irsp_xbar           1     1          1          BUF 1 (x12f)                                                                   71.01       -         -        -
-index        request crossbar      bank 0                       26    98         10         BUF 98 (x2 to x16f, 63 SLVT)                                                   24.23       -         -        -
-index        request crossbar      bank 1                       26    100        9          BUF 100 (x2 to x16f, 62 SLVT)                                                  22.07       -         -        -
-index        request crossbar      bank 2                       26    105        10         BUF 104 (x2 to x16f, 67 SLVT), HB1 1 (xp67)                                    26.35       -         -        -
-index        request crossbar      bank 3                       26    94         9          BUF 93 (x2 to x16f, 58 SLVT), HB1 1 (xp67, 1 SLVT)                             25.77       -         -        -
-index        request crossbar      bank-side register 0         14    70         8          BUF 57 (x2 to x16f, 39 SLVT), HB1 9 (xp67, 6 SLVT), HB4 4 (xp67)               41.47       -         -        -
-index        request crossbar      bank-side register 1         14    14         2          BUF 13 (x2 to x10), HB4 1 (xp67)                                               22.37       -         -        -
-index        request crossbar      bank-side register 2         14    90         5          BUF 83 (x2 to x16f, 4 SLVT), HB1 3 (xp67, 2 SLVT), HB4 4 (xp67)                52.38       -         -        -
-index        request crossbar      bank-side register 3         14    84         6          BUF 67 (x2 to x16f, 11 SLVT), HB4 17 (xp67)                                    44.47       -         -        -
-index        request crossbar      request crossbar             8     75         6          BUF 75 (x2 to x6f, 49 SLVT)                                                    2.14        -         -        -
-index        request crossbar      slice 0                      8     25         6          BUF 25 (x2 to x12f, 12 SLVT)                                                   6.42        -         -        -
-index        request crossbar      slice 1                      8     25         6          BUF 25 (x2 to x6f, 13 SLVT)                                                    2.56        -         -        -
-index        request crossbar      slice 2                      8     24         5          BUF 24 (x2 to x6f, 12 SLVT)                                                    5.49        -         -        -
-index        request crossbar      slice 3                      8     26         9          BUF 26 (x2 to x6f, 15 SLVT)                                                    10.79       -         -        -
-index        request crossbar      other: u_irsp_xbar           16    10         4          BUF 9 (x2 to x6f), HB1 1 (xp67)                                                41.0        -         -        -
-index        return register 0     slice 0                      70    36         2          BUF 35 (x2 to x12), HB1 1 (xp67, 1 SLVT)                                       23.42       173.3     122.9    40.6
-index        return register 1     slice 1                      70    0          0                                                                                         -           446.9     109.9    28.0
-index        return register 2     slice 2                      70    0          0                                                                                         -           447.4     102.6    26.0
-index        return register 3     slice 3                      70    46         2          BUF 46 (x2 to x12)                                                             23.76       402.1     99.7     35.9
-index        slice 0               bank 0                       11    110        15         BUF 110 (x2 to x16f, 80 SLVT)                                                  26.82       -510.9    83.3     42.3
-index        slice 0               bank 1                       11    99         11         BUF 99 (x2 to x16f, 74 SLVT)                                                   29.73       -510.9    83.3     42.3
-index        slice 0               bank 2                       11    100        12         BUF 99 (x2 to x16f, 67 SLVT), HB1 1 (xp67)                                     31.81       -510.9    83.3     42.3
-index        slice 0               bank 3                       11    95         12         BUF 94 (x2 to x24, 67 SLVT), HB1 1 (xp67, 1 SLVT)                              34.59       -510.9    83.3     42.3
-index        slice 0               request crossbar             21    121        10         BUF 117 (x2 to x16f, 75 SLVT), HB4 4 (xp67)                                    26.17       -510.9    83.3     42.3
-index        slice 0               slice 0                      11    42         6          BUF 42 (x2 to x16f, 18 SLVT)                                                   55.62       -510.9    83.3     42.3
-index        slice 0               slice 1                      11    44         7          BUF 44 (x2 to x16f, 20 SLVT)                                                   52.31       -510.9    83.3     42.3
-index        slice 0               slice 2                      11    46         7          BUF 46 (x2 to x16f, 18 SLVT)                                                   59.81       -510.9    83.3     42.3
-index        slice 0               slice 3                      11    45         10         BUF 45 (x2 to x16f, 22 SLVT)                                                   54.03       -510.9    83.3     42.3
-index        slice 1               bank 0                       11    80         13         BUF 80 (x2 to x12f, 65 SLVT)                                                   12.53       -342.9    39.8     26.1
-index        slice 1               bank 1                       11    75         10         BUF 75 (x2 to x6f, 63 SLVT)                                                    11.86       -342.9    39.8     26.1
-index        slice 1               bank 2                       11    71         9          BUF 70 (x2 to x12f, 58 SLVT), HB1 1 (xp67)                                     13.79       -342.9    39.8     26.1
-index        slice 1               bank 3                       11    60         7          BUF 59 (x2 to x24, 49 SLVT), HB1 1 (xp67, 1 SLVT)                              17.84       -342.9    39.8     26.1
-index        slice 1               request crossbar             21    86         6          BUF 86 (x2 to x6f, 65 SLVT)                                                    8.98        -342.9    39.8     26.1
-index        slice 1               slice 0                      11    19         5          BUF 19 (x2 to x12f, 10 SLVT)                                                   35.52       -342.9    39.8     26.1
-index        slice 1               slice 1                      11    15         3          BUF 15 (x2 to x6f, 4 SLVT)                                                     38.63       -342.9    39.8     26.1
-index        slice 1               slice 2                      11    17         4          BUF 17 (x2 to x6f, 8 SLVT)                                                     35.29       -342.9    39.8     26.1
-index        slice 1               slice 3                      11    14         7          BUF 14 (x2 to x6f, 12 SLVT)                                                    28.1        -342.9    39.8     26.1
-index        slice 2               bank 0                       11    101        15         BUF 100 (x2 to x12f, 81 SLVT), HB1 1 (xp67, 1 SLVT)                            24.77       -403.2    57.7     43.8
-index        slice 2               bank 1                       11    93         11         BUF 92 (x2 to x12, 77 SLVT), HB1 1 (xp67, 1 SLVT)                              25.35       -403.2    57.7     43.8
-index        slice 2               bank 2                       11    89         12         BUF 87 (x2 to x12f, 68 SLVT), HB1 2 (xp67, 1 SLVT)                             26.38       -403.2    57.7     43.8
-index        slice 2               bank 3                       11    79         10         BUF 77 (x2 to x24, 62 SLVT), HB1 2 (xp67, 2 SLVT)                              31.93       -403.2    57.7     43.8
-index        slice 2               request crossbar             21    103        8          BUF 102 (x2 to x12, 73 SLVT), HB1 1 (xp67, 1 SLVT)                             21.58       -403.2    57.7     43.8
-index        slice 2               slice 0                      11    33         8          BUF 32 (x2 to x12f, 18 SLVT), HB1 1 (xp67, 1 SLVT)                             60.99       -403.2    57.7     43.8
-index        slice 2               slice 1                      11    30         6          BUF 29 (x2 to x12, 17 SLVT), HB1 1 (xp67, 1 SLVT)                              61.24       -403.2    57.7     43.8
-index        slice 2               slice 2                      11    29         5          BUF 28 (x2 to x12, 16 SLVT), HB1 1 (xp67, 1 SLVT)                              61.45       -403.2    57.7     43.8
-index        slice 2               slice 3                      11    27         10         BUF 26 (x2 to x12, 19 SLVT), HB1 1 (xp67, 1 SLVT)                              61.78       -403.2    57.7     43.8
-index        slice 3               bank 0                       11    114        17         BUF 113 (x2 to x16f, 96 SLVT), HB1 1 (xp67, 1 SLVT)                            40.37       -510.9    89.2     51.4
-index        slice 3               bank 1                       11    114        13         BUF 113 (x2 to x16f, 95 SLVT), HB1 1 (xp67, 1 SLVT)                            39.92       -510.9    89.2     51.4
-index        slice 3               bank 2                       11    110        12         BUF 108 (x2 to x16f, 88 SLVT), HB1 2 (xp67, 1 SLVT)                            41.95       -510.9    89.2     51.4
-index        slice 3               bank 3                       11    102        11         BUF 100 (x2 to x24, 83 SLVT), HB1 2 (xp67, 2 SLVT)                             46.42       -510.9    89.2     51.4
-index        slice 3               request crossbar             21    132        10         BUF 131 (x2 to x16f, 100 SLVT), HB1 1 (xp67, 1 SLVT)                           37.3        -510.9    89.2     51.4
-index        slice 3               slice 0                      11    60         9          BUF 59 (x2 to x16f, 44 SLVT), HB1 1 (xp67, 1 SLVT)                             70.22       -510.9    89.2     51.4
-index        slice 3               slice 1                      11    50         8          BUF 49 (x2 to x16f, 35 SLVT), HB1 1 (xp67, 1 SLVT)                             65.26       -510.9    89.2     51.4
-index        slice 3               slice 2                      11    54         10         BUF 53 (x2 to x16f, 38 SLVT), HB1 1 (xp67, 1 SLVT)                             75.34       -510.9    89.2     51.4
-index        slice 3               slice 3                      11    53         10         BUF 52 (x2 to x16f, 39 SLVT), HB1 1 (xp67, 1 SLVT)                             77.34       -510.9    89.2     51.4
-feedthrough  east port             slice 3                      1     2          2          BUF 1 (x2, 1 SLVT), HB4 1 (xp67, 1 SLVT)                                       0.99        -115.6    63.2     19.5
-feedthrough  slice 0               slice 1                      289   0          0                                                                                         -           197.8     88.9     48.1
-feedthrough  slice 0               west port                    1     1          1          BUF 1 (x2)                                                                     10.04       38.5      -40.9    -40.3
-feedthrough  slice 1               slice 0                      1     0          0                                                                                         -           197.8     88.9     48.1
-feedthrough  slice 1               slice 2                      289   0          0                                                                                         -           161.4     52.5     10.6
-feedthrough  slice 2               slice 1                      1     0          0                                                                                         -           161.4     52.5     10.6
-feedthrough  slice 2               slice 3                      289   0          0                                                                                         -           229.8     120.6    78.2
-feedthrough  slice 3               east port                    289   289        1          BUF 289 (x2)                                                                   9.97        -115.6    63.2     19.5
-feedthrough  slice 3               slice 2                      1     0          0                                                                                         -           229.8     120.6    78.2
-feedthrough  west port             slice 0                      289   432        2          BUF 289 (x2, 2 SLVT), HB4 143 (xp67)                                           1.13        38.5      -40.9    -40.3
-===========  ====================  ===========================  ====  =========  =========  =============================================================================  ==========  ========  =======  =======
+===========  ====================  ===========================  ====  =========  =========  =======================================================  ==========  ========  =======  =======
+bus          from                  to                           bits  repeaters  in series  cell types                                               spacing um  setup SS  hold SS  hold FF
+===========  ====================  ===========================  ====  =========  =========  =======================================================  ==========  ========  =======  =======
+fill         fabric port           fill edge register           266   759        4          BUF 301 (x2 to x12, 165 SLVT), HB4 458 (xp67, 312 SLVT)  11.8        -         -        -
+fill         fabric port           other: u_fill_bus            1     1          1          BUF 1 (x12, 1 SLVT)                                      7.99        -         -        -
+fill         fill centre station   bank 0                       258   372        6          BUF 308 (x2 to x16f, 6 SLVT), HB4 64 (xp67, 5 SLVT)      42.7        -         -        -
+fill         fill centre station   bank 1                       258   335        6          BUF 271 (x2 to x16f, 5 SLVT), HB4 64 (xp67, 5 SLVT)      40.93       -         -        -
+fill         fill centre station   bank 2                       258   321        3          BUF 257 (x2 to x16f), HB4 64 (xp67, 5 SLVT)              38.8        -         -        -
+fill         fill centre station   bank 3                       258   357        4          BUF 293 (x2 to x16f), HB4 64 (xp67, 5 SLVT)              39.55       -         -        -
+fill         fill centre station   slice 0                      262   654        6          BUF 590 (x2 to x16f, 8 SLVT), HB4 64 (xp67, 5 SLVT)      66.71       -28.1     305.1    178.6
+fill         fill centre station   slice 1                      262   543        5          BUF 479 (x2 to x16f, 6 SLVT), HB4 64 (xp67, 5 SLVT)      58.82       186.0     176.1    75.6
+fill         fill centre station   slice 2                      262   479        4          BUF 415 (x2 to x16f), HB4 64 (xp67, 5 SLVT)              54.04       183.5     153.5    52.6
+fill         fill centre station   slice 3                      262   717        6          BUF 653 (x2 to x16f), HB4 64 (xp67, 5 SLVT)              68.26       2.1       290.8    154.9
+fill         fill centre station   other: u_dispatch            8     5          4          BUF 5 (x2 to x6f)                                        10.58       -         -        -
+fill         fill edge register    fill centre station          265   931        6          BUF 921 (x2 to x16f), HB4 10 (xp67)                      65.7        401.9     174.7    78.2
+fill         fill edge register    other: top level of plr_top  2     1          1          BUF 1 (x6f)                                              1.31        -         -        -
+fill         fill edge register    other: u_counters            2     1          1          BUF 1 (x6f)                                              1.31        -         -        -
+fill         fill edge register    other: u_dispatch            208   486        6          BUF 478 (x2 to x16f), HB4 8 (xp67)                       58.05       -         -        -
+fill         fill edge register    other: u_fab_arb             1     13         5          BUF 13 (x2 to x16f, 9 SLVT)                              12.39       -         -        -
+fill         fill edge register    other: u_fill_bus            3     11         4          BUF 11 (x2 to x16f)                                      65.3        -         -        -
+index        bank 0                bank 0                       6     6          2          BUF 6 (x2 to x6f, 1 SLVT)                                12.34       -         -        -
+index        bank 0                bank-side register 0         134   39         2          BUF 39 (x6f to x12, 30 SLVT)                             55.18       22.5      15.9     11.5
+index        bank 0                bank-side register 1         134   0          0                                                                   -           22.5      15.9     11.5
+index        bank 0                bank-side register 2         134   64         3          BUF 64 (x2 to x6f)                                       63.69       22.5      15.9     11.5
+index        bank 0                bank-side register 3         134   39         3          BUF 39 (x2 to x12, 4 SLVT)                               58.97       22.5      15.9     11.5
+index        bank 1                bank 1                       6     8          2          BUF 8 (x2 to x6f, 1 SLVT)                                7.66        -         -        -
+index        bank 1                bank-side register 0         134   39         2          BUF 39 (x6f to x12, 30 SLVT)                             55.18       22.5      15.9     11.5
+index        bank 1                bank-side register 1         134   0          0                                                                   -           22.5      15.9     11.5
+index        bank 1                bank-side register 2         134   64         3          BUF 64 (x2 to x6f)                                       63.69       22.5      15.9     11.5
+index        bank 1                bank-side register 3         134   39         3          BUF 39 (x2 to x12, 4 SLVT)                               58.97       22.5      15.9     11.5
+index        bank 2                bank 2                       6     7          2          BUF 7 (x2 to x6f, 4 SLVT)                                38.6        -         -        -
+index        bank 2                bank-side register 0         134   39         2          BUF 39 (x6f to x12, 30 SLVT)                             55.18       22.5      15.9     11.5
+index        bank 2                bank-side register 1         134   0          0                                                                   -           22.5      15.9     11.5
+index        bank 2                bank-side register 2         134   64         3          BUF 64 (x2 to x6f)                                       63.69       22.5      15.9     11.5
+index        bank 2                bank-side register 3         134   39         3          BUF 39 (x2 to x12, 4 SLVT)                               58.97       22.5      15.9     11.5
+index        bank 3                bank 3                       6     12         5          BUF 12 (x2 to x6f, 9 SLVT)                               33.96       -         -        -
+index        bank 3                bank-side register 0         134   42         3          BUF 42 (x2 to x12, 32 SLVT)                              54.33       22.5      15.9     11.5
+index        bank 3                bank-side register 1         134   7          2          BUF 7 (x2 to x5, 3 SLVT)                                 119.96      22.5      15.9     11.5
+index        bank 3                bank-side register 2         134   71         4          BUF 71 (x2 to x6f, 3 SLVT)                               69.24       22.5      15.9     11.5
+index        bank 3                bank-side register 3         134   46         3          BUF 46 (x2 to x12, 7 SLVT)                               68.26       22.5      15.9     11.5
+index        bank-side register 0  return register 0            70    88         3          BUF 78 (x2 to x12f), HB4 10 (xp67)                       43.72       -         -        -
+index        bank-side register 0  other: u_irsp_xbar           1     0          0                                                                   -           -         -        -
+index        bank-side register 1  return register 1            70    1          1          BUF 1 (x6f)                                              4.38        -         -        -
+index        bank-side register 1  other: u_irsp_xbar           1     0          0                                                                   -           -         -        -
+index        bank-side register 2  return register 2            70    12         1          BUF 4 (x2), HB4 8 (xp67)                                 13.42       -         -        -
+index        bank-side register 2  other: u_irsp_xbar           1     0          0                                                                   -           -         -        -
+index        bank-side register 3  return register 3            70    160        4          BUF 157 (x2 to x12f), HB4 3 (xp67)                       53.76       -         -        -
+index        bank-side register 3  other: u_irsp_xbar           1     1          1          BUF 1 (x12f)                                             71.01       -         -        -
+index        request crossbar      bank 0                       26    98         10         BUF 98 (x2 to x16f, 60 SLVT)                             24.23       -         -        -
+index        request crossbar      bank 1                       26    100        9          BUF 100 (x2 to x16f, 59 SLVT)                            22.07       -         -        -
+index        request crossbar      bank 2                       26    105        10         BUF 105 (x2 to x16f, 59 SLVT)                            26.36       -         -        -
+index        request crossbar      bank 3                       26    94         9          BUF 94 (x2 to x16f, 55 SLVT)                             25.77       -         -        -
+index        request crossbar      bank-side register 0         14    71         8          BUF 67 (x2 to x16f, 36 SLVT), HB4 4 (xp67)               40.99       -         -        -
+index        request crossbar      bank-side register 1         14    14         2          BUF 13 (x2 to x10), HB4 1 (xp67)                         22.37       -         -        -
+index        request crossbar      bank-side register 2         14    90         5          BUF 86 (x2 to x16f, 2 SLVT), HB4 4 (xp67)                52.4        -         -        -
+index        request crossbar      bank-side register 3         14    84         6          BUF 67 (x2 to x16f, 17 SLVT), HB4 17 (xp67)              44.47       -         -        -
+index        request crossbar      request crossbar             8     75         6          BUF 75 (x2 to x6f, 35 SLVT)                              2.14        -         -        -
+index        request crossbar      slice 0                      8     25         6          BUF 25 (x2 to x12f, 12 SLVT)                             6.42        -         -        -
+index        request crossbar      slice 1                      8     25         6          BUF 25 (x2 to x6f, 10 SLVT)                              2.56        -         -        -
+index        request crossbar      slice 2                      8     24         5          BUF 24 (x2 to x6f, 12 SLVT)                              5.49        -         -        -
+index        request crossbar      slice 3                      8     26         9          BUF 26 (x2 to x6f, 14 SLVT)                              10.79       -         -        -
+index        request crossbar      other: u_irsp_xbar           16    11         4          BUF 11 (x2 to x6f)                                       37.29       -         -        -
+index        return register 0     slice 0                      70    36         2          BUF 36 (x2 to x12)                                       23.42       245.3     162.3    76.4
+index        return register 1     slice 1                      70    0          0                                                                   -           467.9     80.7     4.9
+index        return register 2     slice 2                      70    0          0                                                                   -           449.8     96.8     27.0
+index        return register 3     slice 3                      70    46         2          BUF 46 (x2 to x12)                                       23.76       365.6     101.0    30.5
+index        slice 0               bank 0                       11    110        15         BUF 110 (x2 to x16f, 81 SLVT)                            26.82       -277.0    53.2     22.6
+index        slice 0               bank 1                       11    99         11         BUF 99 (x2 to x16f, 76 SLVT)                             29.73       -277.0    53.2     22.6
+index        slice 0               bank 2                       11    100        12         BUF 100 (x2 to x16f, 65 SLVT)                            31.83       -277.0    53.2     22.6
+index        slice 0               bank 3                       11    95         12         BUF 95 (x2 to x24, 66 SLVT)                              34.59       -277.0    53.2     22.6
+index        slice 0               request crossbar             21    121        10         BUF 117 (x2 to x16f, 64 SLVT), HB4 4 (xp67)              26.17       -277.0    53.2     22.6
+index        slice 0               slice 0                      11    42         6          BUF 42 (x2 to x16f, 19 SLVT)                             55.62       -277.0    53.2     22.6
+index        slice 0               slice 1                      11    44         7          BUF 44 (x2 to x16f, 20 SLVT)                             52.31       -277.0    53.2     22.6
+index        slice 0               slice 2                      11    46         7          BUF 46 (x2 to x16f, 19 SLVT)                             59.81       -277.0    53.2     22.6
+index        slice 0               slice 3                      11    45         10         BUF 45 (x2 to x16f, 23 SLVT)                             54.03       -277.0    53.2     22.6
+index        slice 1               bank 0                       11    80         13         BUF 80 (x2 to x12f, 65 SLVT)                             12.53       -163.7    64.2     45.5
+index        slice 1               bank 1                       11    75         10         BUF 75 (x2 to x6f, 63 SLVT)                              11.86       -163.7    64.2     45.5
+index        slice 1               bank 2                       11    71         9          BUF 71 (x2 to x12f, 53 SLVT)                             13.81       -163.7    64.2     45.5
+index        slice 1               bank 3                       11    60         7          BUF 60 (x2 to x24, 46 SLVT)                              17.84       -163.7    64.2     45.5
+index        slice 1               request crossbar             21    86         6          BUF 86 (x2 to x6f, 51 SLVT)                              8.98        -163.7    64.2     45.5
+index        slice 1               slice 0                      11    19         5          BUF 19 (x2 to x12f, 10 SLVT)                             35.52       -163.7    64.2     45.5
+index        slice 1               slice 1                      11    15         3          BUF 15 (x2 to x6f, 4 SLVT)                               38.63       -163.7    64.2     45.5
+index        slice 1               slice 2                      11    17         4          BUF 17 (x2 to x6f, 8 SLVT)                               35.29       -163.7    64.2     45.5
+index        slice 1               slice 3                      11    14         7          BUF 14 (x2 to x6f, 12 SLVT)                              28.1        -163.7    64.2     45.5
+index        slice 2               bank 0                       11    101        15         BUF 101 (x2 to x12f, 81 SLVT)                            24.77       -268.5    59.4     39.4
+index        slice 2               bank 1                       11    93         11         BUF 93 (x2 to x12, 77 SLVT)                              25.35       -268.5    59.4     39.4
+index        slice 2               bank 2                       11    89         12         BUF 89 (x2 to x12f, 63 SLVT)                             26.4        -268.5    59.4     39.4
+index        slice 2               bank 3                       11    79         10         BUF 79 (x2 to x24, 60 SLVT)                              31.93       -268.5    59.4     39.4
+index        slice 2               request crossbar             21    103        8          BUF 103 (x2 to x12, 60 SLVT)                             21.58       -268.5    59.4     39.4
+index        slice 2               slice 0                      11    33         8          BUF 33 (x2 to x12f, 18 SLVT)                             60.99       -268.5    59.4     39.4
+index        slice 2               slice 1                      11    30         6          BUF 30 (x2 to x12, 16 SLVT)                              61.24       -268.5    59.4     39.4
+index        slice 2               slice 2                      11    29         5          BUF 29 (x2 to x12, 16 SLVT)                              61.45       -268.5    59.4     39.4
+index        slice 2               slice 3                      11    27         10         BUF 27 (x2 to x12, 19 SLVT)                              61.78       -268.5    59.4     39.4
+index        slice 3               bank 0                       11    114        17         BUF 114 (x2 to x16f, 96 SLVT)                            40.37       -277.0    81.2     49.7
+index        slice 3               bank 1                       11    114        13         BUF 114 (x2 to x16f, 96 SLVT)                            39.92       -277.0    81.2     49.7
+index        slice 3               bank 2                       11    110        12         BUF 110 (x2 to x16f, 84 SLVT)                            41.97       -277.0    81.2     49.7
+index        slice 3               bank 3                       11    102        11         BUF 102 (x2 to x24, 81 SLVT)                             46.42       -277.0    81.2     49.7
+index        slice 3               request crossbar             21    132        10         BUF 132 (x2 to x16f, 88 SLVT)                            37.3        -277.0    81.2     49.7
+index        slice 3               slice 0                      11    60         9          BUF 60 (x2 to x16f, 44 SLVT)                             70.22       -277.0    81.2     49.7
+index        slice 3               slice 1                      11    50         8          BUF 50 (x2 to x16f, 35 SLVT)                             65.26       -277.0    81.2     49.7
+index        slice 3               slice 2                      11    54         10         BUF 54 (x2 to x16f, 39 SLVT)                             75.34       -277.0    81.2     49.7
+index        slice 3               slice 3                      11    53         10         BUF 53 (x2 to x16f, 40 SLVT)                             77.34       -277.0    81.2     49.7
+feedthrough  east port             slice 3                      1     2          2          BUF 1 (x2, 1 SLVT), HB4 1 (xp67, 1 SLVT)                 0.99        -111.7    63.2     11.1
+feedthrough  slice 0               slice 1                      289   0          0                                                                   -           141.7     22.7     -8.1
+feedthrough  slice 0               west port                    1     1          1          BUF 1 (x2)                                               10.04       -59.3     18.8     7.2
+feedthrough  slice 1               slice 0                      1     0          0                                                                   -           141.7     22.7     -8.1
+feedthrough  slice 1               slice 2                      289   0          0                                                                   -           196.1     77.1     33.3
+feedthrough  slice 2               slice 1                      1     0          0                                                                   -           196.1     77.1     33.3
+feedthrough  slice 2               slice 3                      289   0          0                                                                   -           239.7     120.3    67.9
+feedthrough  slice 3               east port                    289   289        1          BUF 289 (x2)                                             9.97        -111.7    63.2     11.1
+feedthrough  slice 3               slice 2                      1     0          0                                                                   -           239.7     120.3    67.9
+feedthrough  west port             slice 0                      289   433        2          BUF 289 (x2, 6 SLVT), HB4 144 (xp67, 1 SLVT)             1.12        -59.3     18.8     7.2
+===========  ====================  ===========================  ====  =========  =========  =======================================================  ==========  ========  =======  =======
 
 Hops inside a slice, the same in all four.
 
@@ -212,11 +212,11 @@ bus          from                    to                             bits  repeat
 fill         fill pins               fill input register            262   524        2          BUF 262 (x2, 1 SLVT), HB4 262 (xp67, 1 SLVT)       2.28
 fill         fill pins               other: u_mreq_arb              1     2          2          BUF 1 (x2, 1 SLVT), HB4 1 (xp67, 1 SLVT)           11.47
 index        index request pins      index request register         1     5          3          BUF 4 (x2 to x6f, 3 SLVT), HB4 1 (xp67)            1.07
-index        index request pins      other: u_index_req             1     14         3          BUF 13 (x2 to x6f, 11 SLVT), HB4 1 (xp67)          2.98
-index        index request register  index request pins             21    21         1          BUF 21 (x2, 2 SLVT)                                1.79
+index        index request pins      other: u_index_req             1     14         3          BUF 13 (x2 to x6f, 10 SLVT), HB4 1 (xp67)          2.98
+index        index request register  index request pins             21    21         1          BUF 21 (x2, 5 SLVT)                                1.79
 index        index request register  index request register         21    5          3          BUF 4 (x2, 2 SLVT), HB4 1 (xp67)                   1.71
 index        index request register  other: top level of plr_slice  1     3          3          BUF 3 (x2 to x5)                                   2.98
-index        index request register  other: u_index_req             1     14         3          BUF 13 (x2 to x6f, 10 SLVT), HB4 1 (xp67)          3.2
+index        index request register  other: u_index_req             1     14         3          BUF 13 (x2 to x6f, 9 SLVT), HB4 1 (xp67)           3.2
 index        index return pins       index input register           58    128        3          BUF 62 (x2 to x6f, 2 SLVT), HB4 66 (xp67, 1 SLVT)  15.52
 feedthrough  feedthrough in pins     feedthrough station            289   526        2          BUF 526 (x3 to x12, 1 SLVT)                        40.86
 feedthrough  feedthrough out pins    feedthrough station            1     2          2          BUF 1 (x2), HB4 1 (xp67)                           11.55
@@ -232,14 +232,14 @@ slice sign-off extraction, build/signoff/plr_slice/parasitics/SS.spef).
 ====================================================  ========  =======  =======
 stage                                                 setup SS  hold SS  hold FF
 ====================================================  ========  =======  =======
-fill, edge register to centre station                 330.6     196.0    94.8
-fill, centre station to slice input, slices 0 to 3    -38.6     149.6    51.5
-index, request and grant loop into the SRAM address   -510.9    39.8     26.1
-index, SRAM read and compare                          -135.2    159.4    172.7
-index, result to return crossbar                      5.5       16.8     11.5
-index, return crossbar to slice input, slices 0 to 3  173.3     99.7     26.0
-feedthrough, west port to slice 0                     38.5      -40.9    -40.3
-feedthrough, slice to slice, three hops               161.4     52.5     10.6
-feedthrough, slice 3 to east port                     -115.6    63.2     19.5
+fill, edge register to centre station                 401.9     174.7    78.2
+fill, centre station to slice input, slices 0 to 3    -28.1     153.5    52.6
+index, request and grant loop into the SRAM address   -277.0    53.2     22.6
+index, SRAM read and compare                          -37.7     155.8    171.3
+index, result to return crossbar                      22.5      15.9     11.5
+index, return crossbar to slice input, slices 0 to 3  245.3     80.7     4.9
+feedthrough, west port to slice 0                     -59.3     18.8     7.2
+feedthrough, slice to slice, three hops               141.7     22.7     -8.1
+feedthrough, slice 3 to east port                     -111.7    63.2     11.1
 ====================================================  ========  =======  =======
 

@@ -11,7 +11,8 @@ plan under the same rules. S5 was not found by a review. The latency bench
 found it in the RTL, and it is listed because the table tracks the hazards of
 the design. S6 and S7 were not found by a review either. The top's first
 sign-off run showed S6, and S7 records the bound on an index line fill's wait,
-which S5's fix made finite.
+which S5's fix made finite. S8 was not found by a review either: sign-off and
+flat timing showed it, and it stays open.
 
 Runs of the top-level testbench are named by their plusargs. The sign-off
 command's bench check runs all twelve of them on the RTL. The latency bench
@@ -334,3 +335,22 @@ placement or routing exists yet.
        run, 51 in four draws, and hits within 4 to 7 cycles. In the 24 seeds
        of ``make -C tests/latency latency`` 6,921 fills waited at most 149
        cycles against 303.
+   * - S8
+     - A slice's request register drives ``ireq_valid`` to the request
+       crossbar beside the index banks, the bank arbitrates among all four
+       slices in the same cycle, and the grant returns as ``ireq_ready`` into
+       the request logic of every slice that competed. From slice 3's pins to
+       the crossbar and back to slice 0's is 612 µm of wire plus the
+       arbitration in one cycle of 937.5 ps.
+     - high
+     - None in this RTL, which is frozen. With every wire at the best rate
+       measured on the spine and the slices clocked together, the loop needs
+       about 993 ps (run record Third closure pass, The index request loop).
+       A register that breaks it while keeping one request a cycle from each
+       slice lets a slice load its next request before the last one's grant,
+       and its round trip then reaches 10 cycles under a collision, against
+       the bound of 7; one that keeps the bound halves the request rate.
+     - the sign-off command's ``slack`` check at the top, and flat timing
+       (``make flat-timing``)
+     - open: setup -251.5 ps at the top and -277.0 ps in flat timing, in the
+       third closure pass; listed in ``signoff/pending``

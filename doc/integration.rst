@@ -186,7 +186,7 @@ gates on one tree and delayed the register tree to meet them, and the top's
 registers came out far from the slices'. The rebuilt top has the trunk and,
 since the second closure pass, a balance of the trees below it (run records
 Top closure on the clock trunk and Second closure pass). The final run's
-figures below come from ``make clock-report`` on the databases of the second
+figures below come from ``make clock-report`` on the databases of the third
 closure pass, with the flow's extraction for the top; TT and ``clk_axi`` were
 not reported there.
 
@@ -199,27 +199,28 @@ not reported there.
      - final run
    * - mean ``clk`` arrival at the top's own registers, SS / TT / FF
      - 979.2 / 746.9 / 614.4 ps
-     - 913.0 / not reported / 622.7 ps
+     - 881.8 / not reported / 595.2 ps
    * - mean ``clk`` arrival at each slice's registers in place, SS / FF
      - 779.6 to 807.9 / 489.3 to 530.3 ps
-     - 927.4 to 966.6 / 630.3 to 669.0 ps
+     - 897.8 to 953.7 / 603.3 to 649.3 ps
    * - spread of the top's own registers at SS
      - 782.0 ps
-     - 151.9 ps
+     - 142.7 ps
    * - mean ``clk_axi`` arrival at its registers, SS / TT / FF
      - 1,645.7 / 1,243.3 / 1,010.4 ps
      - not reported
    * - worst port register against the ``clk`` mean at SS, allowed 46.9 ps
      - 98.9 ps (276 of 357 port registers over)
-     - within 46.9 ps (the sign-off command's port skew item passes)
+     - 59.0 ps (242 of 360 port registers over, sign-off command; 44.8 ps
+       and within the limit in the second closure pass)
    * - ``clk`` pin capacitance in the Liberty view, SS
      - 8.76 fF
      - 6.99 fF
 
 In the first pass column, the means at the top's registers and at ``clk_axi``
 are the sign-off command's, and the slices' means and the spread come from
-``make clock-report`` on the same databases. The slice alone has a mean insertion delay of 310.0 ps
-at SS and 178.2 ps at FF (second closure pass; 320.4 and 183.9 ps in the first
+``make clock-report`` on the same databases. The slice alone has a mean insertion delay of 310.2 ps
+at SS and 178.7 ps at FF (third closure pass; 320.4 and 183.9 ps in the first
 pass), so a slice register's arrival in place
 is the trunk's delay to the slice pin plus that figure.
 
@@ -559,10 +560,10 @@ pads off the straps needs a new drop analysis.
      - 7.87% (55.0 mV)
 
 The sum adds each level's worst point, so it is an upper bound. On the
-databases of the second closure pass the slice drops 0.37% on VDD and 0.36% on
-VSS and the top 2.09% and 2.38%, 2.46% and 2.74% together, within the 3% of the
+databases of the third closure pass the slice drops 0.37% on VDD and 0.36% on
+VSS and the top 2.09% and 2.37%, 2.45% and 2.73% together, within the 3% of the
 specification (the sign-off command's ir check at both levels, run record
-Second closure pass). In the first pass the worst drop lay inside
+Third closure pass). In the first pass the worst drop lay inside
 the slice outlines, where each slice draws about 90 mW, and the top's M7 to M9
 grid and its joins to the slices' pins need more metal (run record Top routing
 and first sign-off).
@@ -639,7 +640,7 @@ whose lengths are odd, deliver ``scan_in`` inverted at ``scan_out``, as the
 simulation found. The first pass was stitched in the earlier order, with the
 top's own flops ahead of ``u_slice0``, and every chain shifted. In the new
 order every chain of both levels shifted in ``make scan-shift`` on the
-databases of the second closure pass.
+databases of the third closure pass.
 
 ``test_mode`` holds both reset synchronizers released and every clock gate
 open, so that scan alone sets every register. ``scan_en`` selects shift. The
@@ -659,28 +660,31 @@ What was not checked
 ====================
 
 These items are open for the chip. Each miss stands with its figure and
-cause in ``signoff/pending``; the figures below are from the second closure
-pass (run record Second closure pass).
+cause in ``signoff/pending``; the figures below are from the third closure
+pass (run record Third closure pass).
 
 * Neither level is signed off. The slice says SIGNOFF OPEN with only slack
-  open: setup -15.0 ps at two endpoints and hold -4.6 ps at three record SRAM
-  inputs at FF. The top misses setup by 466.9 ps on the index request loop,
-  hold by up to 24.8 ps at FF and 50.9 ps in shift mode, slew and
-  capacitance limits on 398 and 25 pins, and the clock slew limit on 37
-  pins.
+  open: setup -9.8 ps at four endpoints, on ``ireq_ready`` into the index
+  request logic; its hold is met. The top misses setup by 251.5 ps on the
+  index request loop and by 69.8 ps at TT on ``fab_req_ready`` into a fabric
+  station's clock gate, hold by up to 14.0 ps at FF and 28.3 ps in shift
+  mode, the slew limit on 28 pins, the clock slew limit on 17 pins and the
+  port register skew by 12.1 ps.
 * The index request loop runs from a slice's ``ireq_valid`` through the top's
-  request crossbar and back to its ``ireq_ready`` in one cycle, and flat
-  timing misses it by up to 510.9 ps. Closing it needs a pipeline stage in
-  the RTL, which changes the index round trip's cycle count.
+  request crossbar and back to the request logic of every slice in one
+  cycle, and flat timing misses it by up to 277.0 ps. The run record derives
+  that no placement closes it; breaking it needs a register that either
+  lengthens the index round trip past its bound of 7 cycles under collisions
+  or halves a slice's request rate.
 * ``make signoff`` has not run end to end from a clean checkout; the levels
   were built by the make stages that the run record names.
-* Flat timing across both levels misses setup by 510.9 ps at SS and hold by
-  40.9 ps at SS and 40.3 ps at FF (``ft_in`` into slice 0), and the slice's
-  port budgets miss 42 items in their four placed contexts (``make
-  flat-timing``, ``make port-budgets``). The top's flat figures use the flow's
-  extraction.
-* The top's registers sit 14 to 54 ps ahead of the slices' at SS, and the
-  record SRAMs are clocked up to 40.6 ps after their registers at FF.
+* Flat timing across both levels misses setup by 277.0 ps at SS and hold by
+  14.0 ps at FF, and the slice's port budgets miss 38 items in their four
+  placed contexts (``make flat-timing``, ``make port-budgets``). The top's
+  flat figures use the flow's extraction.
+* At SS the top's registers have a mean clock arrival of 881.8 ps against
+  the slices' 897.8 to 953.7 ps, and the record SRAMs are clocked up to
+  43.6 ps after their registers at FF.
 * The slice uses 52.25% of its core against the 52% of its outline.
 * Not covered by any run: the ports with the chip's own drivers and loads in
   place of a ``BUFx2`` and 4 fF, the ``scan_en`` and ``test_mode``

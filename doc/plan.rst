@@ -564,33 +564,35 @@ memory must be clocked ahead of the registers around it. The clock report
      - FF
    * - slice insertion delay, mean
      - set by the slice's tree
-     - 310.0
-     - 178.2
+     - 310.2
+     - 178.7
    * - slices' registers in the block, mean
      - equal for the four
-     - 927.4 to 966.6
-     - 630.3 to 669.0
+     - 897.8 to 953.7
+     - 603.3 to 649.3
    * - top's registers in the block, mean
      - the slices' mean within 8
-     - 913.0
-     - 622.7
+     - 881.8
+     - 595.2
    * - top's registers, spread
      - port registers within 46.9
-     - 151.9
+     - 142.7
      - 134.0
    * - memory lead, slice
      - above 0
-     - -12.5 to 66.9
-     - -40.6 to 41.8
+     - -16.6 to 66.2
+     - -43.6 to 41.0
 
-The figures are from the clock report on the databases of the second closure
-pass (run record Second closure pass). The top's port registers now pass the
-sign-off command's port skew check; the spread of all the top's registers came
-down from 312.0 ps to 151.9 ps at SS. The other targets are not met. The
-balance counted each slice's registers at its pin arrival plus its model's
-insertion, but flat, a slice's registers sit 47.4 ps later than its model
-says, so the top's registers are 14 to 54 ps ahead of the slices'; the routed
-trunk also reaches slice 3 about 30 ps before the others. The record SRAMs'
+The figures are from the clock report on the databases of the third closure
+pass (run record Third closure pass). The spread of all the top's registers
+came down from 312.0 ps in the first closure pass to 142.7 ps at SS. The other
+targets are not met. The balance counted each slice's registers at its pin
+arrival plus its model's insertion, but flat, a slice's registers sit about
+50 ps later than its model says. Since the third pass the trunk keeps the
+wires of the route stage, on which slices 0 and 3 are clocked 56 ps before
+slice 1; the top's port registers then miss the sign-off command's port skew
+limit (59.0 ps against 46.9 ps at SS), which they met on the second pass's
+new routing of every net. The record SRAMs'
 own buffers now drive 70 to 105 µm of wire, which clocks them up to 40.6 ps
 after their registers at FF. The shift mode was not reported here, and the
 figures above use the flow's extraction for the top.
@@ -1135,53 +1137,53 @@ of its hops must close in one cycle.
      - hold SS
      - hold FF
    * - fill, edge register to centre station
-     - 330.6
-     - 196.0
-     - 94.8
+     - 401.9
+     - 174.7
+     - 78.2
    * - fill, centre station to slice input, slices 0 to 3
-     - -3.6, 128.8, 134.1, -38.6
-     - 281.3, 208.7, 149.6, 279.3
-     - 155.8, 94.7, 51.5, 157.4
+     - -28.1, 186.0, 183.5, 2.1
+     - 305.1, 176.1, 153.5, 290.8
+     - 178.6, 75.6, 52.6, 154.9
    * - index, request and grant loop into the SRAM address, slices 0 to 3
-     - -510.9, -342.9, -403.2, -510.9
-     - 83.3, 39.8, 57.7, 89.2
-     - 42.3, 26.1, 43.8, 51.4
+     - -277.0, -163.7, -268.5, -277.0
+     - 53.2, 64.2, 59.4, 81.2
+     - 22.6, 45.5, 39.4, 49.7
    * - index, SRAM read and compare
-     - -135.2
-     - 159.4
-     - 172.7
+     - -37.7
+     - 155.8
+     - 171.3
    * - index, result to return crossbar
-     - 5.5
-     - 16.8
+     - 22.5
+     - 15.9
      - 11.5
    * - index, return crossbar to slice input, slices 0 to 3
-     - 173.3, 446.9, 447.4, 402.1
-     - 122.9, 109.9, 102.6, 99.7
-     - 40.6, 28.0, 26.0, 35.9
+     - 245.3, 467.9, 449.8, 365.6
+     - 162.3, 80.7, 96.8, 101.0
+     - 76.4, 4.9, 27.0, 30.5
    * - feedthrough, west port to slice 0
-     - 38.5
-     - -40.9
-     - -40.3
+     - -59.3
+     - 18.8
+     - 7.2
    * - feedthrough, slice to slice, three hops
-     - 197.8, 161.4, 229.8
-     - 88.9, 52.5, 120.6
-     - 48.1, 10.6, 78.2
+     - 141.7, 196.1, 239.7
+     - 22.7, 77.1, 120.3
+     - -8.1, 33.3, 67.9
    * - feedthrough, slice 3 to east port
-     - -115.6
+     - -111.7
      - 63.2
-     - 19.5
+     - 11.1
 
-The table comes from ``make flat-timing`` on the databases of the second
-closure pass (run record Second closure pass), with the sign-off command's
+The table comes from ``make flat-timing`` on the databases of the third
+closure pass (run record Third closure pass), with the sign-off command's
 extraction for the slices and the flow's for the top; the first closure pass
-had the fill hop to slice 3 at -430.6 ps and the request loop at -264.2 ps at
-worst. The centre station now sits in a placement region at the spine's
-centre (its data registers centred at x = 406.9 µm), which brought the fill
-bus within 38.6 ps at every slice. The index request loop misses at every
-slice and got worse with the new routing: a slice's request leaves it about
-440 ps after the clock edge and its grant must come back across up to 300 µm
-of spine in the same cycle, which no placement closes at 1.0667 GHz; it needs
-a pipeline stage in the RTL. The station locations, wire lengths by layer,
+had the fill hop to slice 3 at -430.6 ps. The centre station sits in a
+placement region at the spine's centre, which brought the fill bus within
+28.1 ps at every slice. The index request loop misses at every slice: a
+slice's request crosses up to 372 µm of spine to the crossbar and the grant
+comes back to every slice that competed in the same cycle, 612 µm from
+slice 3 to slice 0 in all. The run record Third closure pass shows that this
+needs about 993 ps with ideal repeaters and balanced clocks, so no placement
+closes it at 1.0667 GHz. The station locations, wire lengths by layer,
 repeaters and slack of every hop are in the document Bus plan tables, which ``make bus-plan`` generates.
 
 
@@ -1249,10 +1251,10 @@ SRAMs get the same M5 straps over them as the slice's macros.
 These trials replaced each level's grid on its routed first-pass database
 and solved VDD with the sign-off command's layer resistances, sources and
 instance powers, in a scratch session that is not kept. On the databases of
-the second closure pass the sign-off command reads 0.37% on VDD and 0.36% on
-VSS in the slice and 2.09% on VDD and 2.38% on VSS at the top, 2.46% and 2.74%
+the third closure pass the sign-off command reads 0.37% on VDD and 0.36% on
+VSS in the slice and 2.09% on VDD and 2.37% on VSS at the top, 2.45% and 2.73%
 together, within the 0.5%, 2.5% and 3% of the specification (run record
-Second closure pass). The slice's VSS had dropped 0.544% in the first closure
+Third closure pass). The slice's VSS had dropped 0.544% in the first closure
 pass, at two SRAM clock buffers that the legalizer had put in a short row
 between macros; the buffers now stand near their taps. M7 is the top's highest signal layer,
 so it is made dense only over the slices, where the top routes almost nothing.

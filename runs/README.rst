@@ -295,3 +295,36 @@ Records of the runs are beside this file.
      -
      - 193,561 cells
      - closure_second_pass.rst
+   * - slice, third closure pass (ECO routed into the level)
+     - slice
+     - 1774f65 (RTL), 9561dcb (flow)
+     - GDS, recorded sign-off (SIGNOFF OPEN, 27 passed)
+     - -9.8
+     - -24.3
+     - met (+4.3 ps at FF)
+     - none reported
+     - 0
+     - 52.25% utilization, 39,128 cells
+     - closure_third_pass.rst
+   * - top, third closure pass (ECO repeaters, clock leaves, shift hold, ECO routed into the level)
+     - top
+     - 1774f65 (RTL), 9561dcb (flow)
+     - GDS of the assembled block, recorded sign-off (SIGNOFF OPEN, 25 passed)
+     - -251.5
+     - -27,990
+     - -14.0 ps at FF, -28.3 ps in shift
+     - none reported
+     - 0
+     - 37,086 own cells
+     - closure_third_pass.rst
+   * - flat timing of the block, third closure pass
+     - block
+     - the two levels above
+     - flat timing, both modes, SS and FF
+     - -277.0
+     - -76,862
+     - -14.0 ps at FF
+     -
+     -
+     - 193,598 cells
+     - closure_third_pass.rst

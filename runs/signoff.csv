@@ -8,27 +8,27 @@ plr_slice,core_area_um2,24748.3
 plr_slice,die_area_um2,25100.9
 plr_slice,excepted_endpoints,0
 plr_slice,exceptions,4
-plr_slice,hold_slack_ns,-0.004629
+plr_slice,hold_slack_ns,0.004276
 plr_slice,period_ns,0.9375
-plr_slice,power_mw,89.4931
-plr_slice,setup_slack_ns,-0.014976
+plr_slice,power_mw,89.5166
+plr_slice,setup_slack_ns,-0.009828
 plr_slice,synth_cells,32133
 plr_slice,timed_endpoints,32986
-plr_slice,wire_length_um,388261
+plr_slice,wire_length_um,388096
 plr_top,bench_cycles,4614
 plr_top,bench_peak_tri_per_cycle,4
 plr_top,bench_peak_window_end_ns,3316.88
 plr_top,bench_peak_window_start_ns,1441.88
-plr_top,cell_area_um2,5461.86
+plr_top,cell_area_um2,5487.75
 plr_top,core_area_um2,179563
 plr_top,die_area_um2,180690
 plr_top,excepted_endpoints,16
 plr_top,exceptions,8
-plr_top,hold_slack_ns,-0.050878
+plr_top,hold_slack_ns,-0.0283
 plr_top,max_delays_ns,0.9375
 plr_top,period_ns,0.9375
-plr_top,power_mw,426.298
-plr_top,setup_slack_ns,-0.466871
+plr_top,power_mw,426.369
+plr_top,setup_slack_ns,-0.251466
 plr_top,synth_cells,22624
 plr_top,timed_endpoints,35309
-plr_top,wire_length_um,832339
+plr_top,wire_length_um,826178

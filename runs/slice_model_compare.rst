@@ -1,6 +1,6 @@
 ..
    Generated file: written by make model-compare (scripts/model_compare.tcl and
-   scripts/model_compare.py) on the databases of the run record Second closure
+   scripts/model_compare.py) on the databases of the run record Third closure
    pass, and copied here unchanged below the title.
 
 Slice timing model against flat timing
@@ -26,40 +26,40 @@ tree path, and its pins column counts the registers and memories. No limit is ju
 ======  ======================  ====  =======  ========  =======  ========
 group   quantity                pins  SS mean  SS worst  FF mean  FF worst
 ======  ======================  ====  =======  ========  =======  ========
-job_*   setup required            88    -13.8     -80.1    -10.7     -57.6
-job_*   hold required             88     -2.7     -87.2     10.6     -42.5
-job_*   clock to output, late      1     31.2      31.2     15.5      15.5
-job_*   clock to output, early     1     -1.6      -1.6     -3.1      -3.1
-mreq_*  setup required             1      5.0       5.0      0.5       0.5
-mreq_*  hold required              1     54.7      54.7     29.2      29.2
-mreq_*  clock to output, late     41     30.8      31.7     15.1      15.9
-mreq_*  clock to output, early    41     11.2      13.1      4.9       6.2
-fill_*  setup required           262    -35.6     -79.9    -20.8     -58.8
-fill_*  hold required            262      8.7     -55.3      7.7      29.4
-ireq_*  setup required             1      2.4       2.4     -0.9      -0.9
-ireq_*  hold required              1     14.3      14.3     11.1      11.1
-ireq_*  clock to output, late     21     31.2      31.7     15.5      15.9
-ireq_*  clock to output, early    21     12.9      14.2      6.3       7.1
-irsp_*  setup required            58      1.3     -19.4     -0.5     -10.9
-irsp_*  hold required             58     25.0      60.6     27.3      32.4
-rast_*  setup required             1     58.9      58.9     32.5      32.5
-rast_*  hold required              1     99.6      99.6     57.8      57.8
-rast_*  clock to output, late    421     26.9      31.0     11.5      15.2
-rast_*  clock to output, early   421      8.2      13.0      1.9     -11.2
-ft_*    setup required           290     20.8     101.2      8.1      55.3
-ft_*    hold required            290     57.7     120.9     32.0      78.5
-ft_*    clock to output, late    290     28.6      31.0     13.0     -16.4
-ft_*    clock to output, early   290      8.8     -20.7      3.1     -25.5
-stat_*  clock to output, late      4     31.2      31.6     15.5      15.8
-stat_*  clock to output, early     4     13.8      14.1      6.7       7.0
-scan_*  setup required             8     12.6      23.9      4.7       9.1
-scan_*  hold required              8     56.5      64.0     30.5      33.9
-scan_*  clock to output, late      8     30.3      31.0     14.5      15.2
-scan_*  clock to output, early     8     11.9      13.3      5.0       6.2
-clk     insertion, early        7276     16.9      16.9      7.4       7.4
-clk     insertion, late         7276     47.4      47.4     26.6      26.6
-rst_n   setup required             1    -13.9     -13.9    -15.3     -15.3
-rst_n   hold required              1     28.5      28.5     15.2      15.2
+job_*   setup required            88     -6.4     -55.7     -7.3     -33.0
+job_*   hold required             88     39.0      67.4     24.5      32.9
+job_*   clock to output, late      1     35.3      35.3     18.1      18.1
+job_*   clock to output, early     1      1.9       1.9     -0.9      -0.9
+mreq_*  setup required             1      8.0       8.0      2.5       2.5
+mreq_*  hold required              1     58.7      58.7     31.7      31.7
+mreq_*  clock to output, late     41     34.8      35.7     17.6      18.4
+mreq_*  clock to output, early    41     14.7      16.6      7.1       8.3
+fill_*  setup required           262    -21.3     -93.9    -13.2     -61.7
+fill_*  hold required            262     21.4      51.8     14.0      31.1
+ireq_*  setup required             1      6.7       6.7      1.1       1.1
+ireq_*  hold required              1     37.9      37.9     30.2      30.2
+ireq_*  clock to output, late     21     35.3      35.8     18.1      18.5
+ireq_*  clock to output, early    21     16.5      17.7      8.5       9.2
+irsp_*  setup required            58      4.4      21.4      1.6     -10.0
+irsp_*  hold required             58     45.4      64.9     30.5      35.1
+rast_*  setup required             1     61.2      61.2     33.8      33.8
+rast_*  hold required              1    102.3     102.3     59.7      59.7
+rast_*  clock to output, late    421     30.9      35.0     13.8      17.6
+rast_*  clock to output, early   421     11.4      16.3      3.9     -11.1
+ft_*    setup required           290     34.5     129.5     19.0      78.1
+ft_*    hold required            290     61.7     130.2     34.3      85.6
+ft_*    clock to output, late    290     32.6      35.0     15.4      17.5
+ft_*    clock to output, early   290     12.3      15.2      5.3     -17.8
+stat_*  clock to output, late      4     35.2      35.7     17.9      18.4
+stat_*  clock to output, early     4     17.2      17.5      8.8       9.2
+scan_*  setup required             8     14.0      21.5      6.5      10.4
+scan_*  hold required              8     59.6      63.8     32.6      34.7
+scan_*  clock to output, late      8     34.6      35.0     17.1      17.5
+scan_*  clock to output, early     8     15.5      16.7      7.3       8.3
+clk     insertion, early        7276     20.3      20.3      9.5       9.5
+clk     insertion, late         7276     51.0      51.0     29.3      29.3
+rst_n   setup required             1    -13.4     -13.4    -15.4     -15.4
+rst_n   hold required              1     31.9      31.9     17.2      17.2
 ======  ======================  ====  =======  ========  =======  ========
 
 Pins not compared:
