@@ -6,39 +6,39 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The design is not signed off.** The RTL is frozen at commit 1774f65. Both levels were rebuilt in the second closure pass (own SRAM clock buffers near their taps, an ECO on the routed database in three sessions with a threshold trim after its new routing, a clock balance below the top's trunk, the fill centre station at the spine's centre) and signed off with `--record`. The slice says SIGNOFF OPEN with only slack open; the top says SIGNOFF OPEN with slack, clocks, electrical and levels open. Every remaining miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.0 below. `make signoff` has not yet run end to end from a clean checkout.
+**The design is not signed off.** The RTL is frozen at commit 1774f65. Both levels were taken from their routed databases of the second closure pass through a new ECO stage in the third closure pass (repeaters and leaf clock buffers of proper size, a hold session in shift mode, and the ECO's cells routed into the routed level instead of the whole level being routed again) and signed off with `--record`. The slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path); the top says SIGNOFF OPEN with slack, clocks, electrical and levels open (25 checks passed). The index request loop through the top (setup -251.5 ps, -277.0 ps in flat timing) cannot close in one cycle with this RTL, which the run record Third closure pass derives. Every remaining miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.1 below. `make signoff` has not yet run end to end from a clean checkout.
 
 ## Targets and results
 
-Each figure names the run that made it. "Slice sign-off" is `signoff run signoff/plr_slice.toml --record` on the slice of flow commits c3ca718 to f32159c (SIGNOFF OPEN, 27 checks passed), and "top sign-off" is `signoff run signoff/plr_top.toml --record` on the top of flow commits 36eb540 to f32159c built on that slice (run record Second closure pass). The own checks (`make checks`, `make cell-classes`) ran on the same databases, with the sign-off command's extraction for the slice and the flow's for the top. Figures that rest on the typical-only SRAM views are estimates.
+Each figure names the run that made it. "Slice sign-off" is `signoff run signoff/plr_slice.toml --record` on the slice of flow commit 9561dcb (SIGNOFF OPEN, 27 checks passed), and "top sign-off" is `signoff run signoff/plr_top.toml --record` on the top of flow commit 9561dcb built on that slice (SIGNOFF OPEN, 25 checks passed; run record Third closure pass). The own checks (`make checks`, `make cell-classes`, `make scan-shift`) ran on the same databases, with the sign-off command's extraction for the slice and the flow's for the top. Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -15.0 ps (2 endpoints, `ireq_ready` input), hold -4.6 ps at FF (3 record SRAM inputs) | slice sign-off |
-| main clock, top | as above | setup -466.9 ps (310 endpoints, the index request loop through the top), hold -0.6 ps at SS, -24.8 ps at FF, -50.9 ps in shift mode | top sign-off |
-| flat timing across both levels | met in both modes at SS and FF | setup -510.9 ps at func SS (index request loop); fill centre station to slice 3 -38.6 ps (-430.6 ps before); hold -40.9 ps at SS and -40.3 ps at FF (`ft_in` into slice 0) | `make flat-timing` |
-| slice port budgets in four places | met | 42 budget items missed (45 before), for example `ireq_valid` at 1,237.8 ps against 750 ps at slice 3 | `make port-budgets` |
-| clocks | port register skew at most 46.9 ps, clock slew at most 60 ps at TT | slice passes; top port skew passes (83.0 ps before), 37 clock pins at 181.0 ps of slew at TT | both sign-off runs |
-| insertion delay | top registers balanced to the slices' registers | mean at SS: top 913.0 ps, slices 927.4 to 966.6 ps; the top's registers spread over 151.9 ps (312.0 ps before) | `make clock-report` |
-| memory clock lead | each memory ahead of its registers | slice tag files and list buffer 49 to 67 ps at SS, 28 to 42 ps at FF; record SRAMs -12.5 to 26.4 ps at SS and -40.6 to -1.4 ps at FF | `make clock-report` |
+| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -9.8 ps (4 endpoints, the `ireq_ready` input; -15.0 ps before), hold met (+4.3 ps at FF; -4.6 ps before) | slice sign-off |
+| main clock, top | as above | setup -251.5 ps at SS (261 endpoints, the index request loop; -466.9 ps before) and -69.8 ps at TT (`fab_req_ready` into a clock gate enable), hold -6.6 ps at TT, -14.0 ps at FF and -28.3 ps in shift mode (-24.8 and -50.9 ps before) | top sign-off |
+| flat timing across both levels | met in both modes at SS and FF | setup -277.0 ps at func SS (index request loop; -510.9 ps before); hold +1.0 ps at SS and -14.0 ps at FF (-40.9 and -40.3 ps before); stage misses: index SRAM read -37.7 ps, fill centre station to slice 0 -28.1 ps, feedthrough west port to slice 0 -59.3 ps and slice 3 to east port -111.7 ps | `make flat-timing` |
+| slice port budgets in four places | met | 38 budget items missed (42 before), for example `ireq_id[4]` at 1,021.4 ps against 750 ps at slice 0 | `make port-budgets` |
+| clocks | port register skew at most 46.9 ps, clock slew at most 60 ps at TT | slice passes; top port skew 59.0 ps at SS (44.8 ps before), 17 clock pins at 93.4 ps of slew at TT (37 at 181.0 ps before) | both sign-off runs |
+| insertion delay | top registers balanced to the slices' registers | mean at SS: top 881.8 ps, slices 897.8 to 953.7 ps; the top's registers spread over 142.7 ps (151.9 ps before) | `make clock-report` |
+| memory clock lead | each memory ahead of its registers | slice memories -16.6 to 66.2 ps at SS and -43.6 to 41.0 ps at FF, the record SRAMs being the late ones; in flat timing -31.1 to 66.2 ps at SS | `make clock-report` |
 | peak throughput | 4 triangles a cycle | 4.0 | bench, slice sign-off |
 | fill latency | at most 5 cycles, equal for every slice | 2 cycles at every slice | latency bench, 24 seeds |
 | index round trip on a hit | at most 7 cycles | 4 to 7 cycles; a line fill waits at most 303 cycles, 51 in the directed run | latency bench and fill-wait run |
 | feedthrough latency | at most 7 cycles | 4 cycles | latency bench, 24 seeds |
 | slice outline | 3:2 at 52% utilization, die at most 25,118 um2 | die 193.68 x 129.60 um, 25,101 um2; 52.25% used | slice sign-off, `make utilization` |
-| cells | about 118,000 placed in the block | 193,561 (39,128 a slice, 37,049 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,624 at the top at synthesis | `make slvt-share`, `make cell-classes` |
-| SLVT share | at most 35% | slice 4.73%, top 18.57%, block 7.38% | `make slvt-share` |
-| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice 0.37% VDD, 0.36% VSS; top 2.09% VDD, 2.38% VSS; sums 2.46% and 2.74% | both sign-off runs, `make ir-sum` |
-| routing | DRC and LVS clean, no overflow | routing, drc and lvs pass at both levels (the top's drc on the assembled block's GDS); global routing without overflow (top 13.1% after the ECO's new routing) | both sign-off runs |
+| cells | about 118,000 placed in the block | 193,598 (39,128 a slice, 37,086 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,624 at the top at synthesis | `make slvt-share`, `make cell-classes` |
+| SLVT share | at most 35% | slice 4.66%, top 18.33%, block 7.28% | `make slvt-share` |
+| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice 0.37% VDD, 0.36% VSS; top 2.09% VDD, 2.37% VSS; sums 2.45% and 2.73% | both sign-off runs, `make ir-sum` |
+| routing | DRC and LVS clean, no overflow | routing, drc and lvs pass at both levels (the top's drc on the assembled block's GDS); the ECO's incremental global routing reported no congestion | both sign-off runs |
 | equivalence | netlists equal to the RTL | equiv and rtl pass at both levels | both sign-off runs |
 | scan | full scan, 8 chains a slice, 8 at the top | every chain shifts: slice 907 or 908 flops, top 4,383 to 4,388 through slices 0 to 3 and then the top's own flops | `make scan-shift` |
-| power | reported | 426.3 mW for the block: 89.5 mW a slice and 68.3 mW at the top (workload, typical corner) | both sign-off runs (estimate) |
+| power | reported | 426.4 mW for the block: 89.5 mW a slice and 68.3 mW at the top (workload, typical corner) | both sign-off runs (estimate) |
 | coverage | 90% of lines and branches | 100% of lines and 99.7% of branches | slice sign-off |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow and the sign-off routing check | both sign-off runs |
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit d51e67f passed it in 18 minutes on 6 jobs (`CI_JOBS=6`), with 10 steps passed.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the slice's unit testbenches, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 426b586 passed it in 22 minutes on 6 jobs (`CI_JOBS=6`), with 11 steps passed, while a sign-off run of the top shared the machine.
 
 | command | what it does |
 |---|---|
@@ -55,23 +55,25 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make -C tests/latency` | the fill, index and feedthrough latencies over 24 seeds, the fill-wait run, and the four-state reset simulation in Icarus |
 | `make pictures` | the layout pictures in `doc/images` |
 
-On this machine, in the second closure pass, the slice took 11 minutes from floorplan to placement, 2 for the tree, 3 for global routing and 35 for detailed routing on 10 threads, then about 8 for the ECO's three sessions and 41 for its new routing, and about 10 for the trim, finish and views on 4. The top took about 14 minutes to placement, 6 for the tree and its balance, 5 for global routing and 45 for detailed routing on 11 threads, about 20 for the ECO's sessions, 51 for its new routing (15 extra global-routing iterations) and about 12 for the trim and finish. The slice's sign-off run took 20 minutes on 4 jobs and the top's about 40 on 7, most of it in its drc check. A full `make signoff` from a clean checkout therefore takes about five hours on this machine; it has not been timed end to end.
+On this machine, in the second closure pass, the slice took 11 minutes from floorplan to placement, 2 for the tree, 3 for global routing and 35 for detailed routing on 10 threads, and the top about 14 minutes to placement, 6 for the tree and its balance, 5 for global routing and 45 for detailed routing on 11 threads. In the third closure pass the ECO's sessions took about 3 minutes at the slice and 4 at the top, and its routing of the new cells into the routed level 46 minutes at the slice on 5 threads (its first detailed routing stopped on a pin without access point and ran again) and 48 at the top on 10, with both levels running side by side; the trim, finish and views took about 10 minutes a level. The slice's sign-off run took about 20 minutes on 5 jobs and the top's about 45 on 7, most of it in its drc and mutant checks. A full `make signoff` from a clean checkout therefore takes about five hours on this machine; it has not been timed end to end.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module and, for `make model`, rumur. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that brings in this section. No file that builds a database changed after commit f32159c; later commits add documents, the scan shift simulation's model of the SLVT clock gate and the sign-off record to the hand-off views. The release rests on the databases of the second closure pass (run record Second closure pass): the slice of flow commits c3ca718 to f32159c and the top of flow commits 36eb540 to f32159c, both on RTL commit 1774f65, built by the make stages named there and not by one `make signoff` from a clean checkout. `signoff run signoff/NAME.toml --release` ran at both levels on these databases: the slice says SIGNOFF FAIL with slack failed (28 passed), and the top says SIGNOFF FAIL with slack, clocks, electrical, levels and record failed (25 passed; its record check compared the figures of the first closure pass, since this pass's recorded run of the top was still running). **Neither level is signed off**; the release goes out from the best routed databases, with these misses:
+Release 1.1 is the commit that brings in this section. It rests on the databases of the third closure pass (run record Third closure pass): both levels of flow commit 9561dcb on RTL commit 1774f65, built by the make stages named there and not by one `make signoff` from a clean checkout. `signoff run signoff/NAME.toml --release` ran at both levels on these databases: the slice says SIGNOFF FAIL with slack failed (28 passed), and the top says SIGNOFF FAIL with slack, clocks, electrical and levels failed (26 passed, the record check among them). **Neither level is signed off**; the release goes out from the best routed databases, with these misses:
 
-- Slice setup: -15.0 ps at 2 endpoints (`ireq_ready` into the index request register). The ECO's new routing moved an input path from +0.9 ps to -36.3 ps, and the trim's threshold swaps took it back to -15.0 ps with no LVT cell left on the worst paths.
-- Slice hold: -4.6 ps at FF at 3 record SRAM inputs. The record SRAMs' own clock buffers now drive 70 to 105 um of wire and clock them up to 40.6 ps after their registers at FF.
-- Top setup: -466.9 ps at 310 endpoints, and -510.9 ps in flat timing: the index request and grant cross the spine and come back in one cycle, which needs a pipeline stage in the RTL. The top's new routing after its ECO moved setup from -289.7 ps to -466.8 ps.
-- Top hold: -0.6 ps at SS, -24.8 ps at FF (97 endpoints) and -50.9 ps in shift mode (`axi_awvalid` into `u_axi_regs`).
-- Top slew and capacitance: 398 pins over 320 ps at SS (up to 749.7 ps, into the fill centre station) and 25 pins over 23.04 fF, left by the ECO's new routing.
-- Top clock slew: 37 pins at 181.0 ps against 60 ps at TT, at the index response crossbar's registers for slice 3.
-- Own checks: flat timing (above, and hold -40.9 ps at `ft_in`), 42 port budget items, the clock report (record SRAMs late at FF; the top's registers 14 to 54 ps ahead of the slices'), and slice utilization at 52.25% against 52%.
+- Slice setup: -9.8 ps at 4 endpoints (`ireq_ready` into the index request logic, an input path under its 640 ps budget). The ECO's threshold swaps left no LVT cell on the path.
+- Top setup: -251.5 ps at 261 endpoints, and -277.0 ps in flat timing, on the index request loop: a slice's request crosses the spine to the crossbar and its grant comes back to every slice in one cycle, over 612 um of wire. With the frozen RTL no placement closes it, and a register that breaks it either lengthens the index round trip past 7 cycles under collisions or halves a slice's request rate (run record Third closure pass, The index request loop). At TT, -69.8 ps on `fab_req_ready` into a fabric station's clock gate, whose clock comes well before the mean arrival that the port budget counts from.
+- Top hold: -6.6 ps at TT, -14.0 ps at FF (21 endpoints, the index return crossbar's slice 0 registers, whose leaf clock buffers came in the ECO and were unrouted while it repaired hold) and -28.3 ps in shift mode (`axi_awvalid` into `u_axi_regs`).
+- Top slew: 28 pins over 320 ps at SS, up to 532.9 ps at a clock buffer 315 um from its driver.
+- Top clocks: 17 clock pins at 93.4 ps against 60 ps at TT, and port register skew 59.0 ps against 46.9 ps at SS.
+- Own checks: flat timing (above), 38 port budget items, the clock report (the record SRAMs up to 43.6 ps late at FF; the slices 56 ps apart on the trunk), and slice utilization at 52.25% against 52%.
+- Surviving mutants: the sign-off command's mutant check passes its bars, and six mutants of its draw survive its bench (four at the slice, two at the top). Directed unit tests now catch three of them: the slice's idle status while a list read is outstanding, the round robin of the vertex miss requests, and the tri queue's corner probes (`sh tests/unit/run.sh`, a step of `make ci`). The other three change nothing that a port can see: a hold path that never fires, the read enable of a register file row that nothing reads, and a list buffer's write clock on rows that are never read on that edge. The sign-off command's bench does not run the unit tests, so its draw still counts all six as survivors.
 
-`make handoff` writes the hand-off views of this release into `build/handoff` (for each level its GDS, where the top's is the assembled block, its LEF, its Liberty at SS, TT and FF, its netlist, SPEF, the SDC of both modes and its sign-off report, and the sign-off record `runs/signoff.csv` and the bus plan tables; it ran on this release's databases in the working build, not from a clean checkout, and wrote all of these). `signoff/pending` lists every miss with its figure and cause.
+`make handoff` writes the hand-off views of this release into `build/handoff` (for each level its GDS, where the top's is the assembled block, its LEF, its Liberty at SS, TT and FF, its netlist, SPEF, the SDC of both modes and its sign-off report, and the sign-off record `runs/signoff.csv` and the bus plan tables). It ran on this release's databases in the working build, not from a clean checkout. `signoff/pending` lists every miss with its figure and cause.
+
+Release 1.0, the commit that first brought in this section, rested on the databases of the second closure pass; its misses are in the run record Second closure pass.
 
 ## Documents
 
