@@ -12,7 +12,8 @@ found it in the RTL, and it is listed because the table tracks the hazards of
 the design. S6 and S7 were not found by a review either. The top's first
 sign-off run showed S6, and S7 records the bound on an index line fill's wait,
 which S5's fix made finite. S8 was not found by a review either: sign-off and
-flat timing showed it, and it stays open.
+flat timing showed it, and it stays open. S9 was found by reading the top's
+sign-off timing reports at the slow corner, where its paths lay behind S8's.
 
 Runs of the top-level testbench are named by their plusargs. The sign-off
 command's bench check runs all twelve of them on the RTL. The latency bench
@@ -354,3 +355,27 @@ placement or routing exists yet.
        (``make flat-timing``)
      - open: setup -251.5 ps at the top and -277.0 ps in flat timing, in the
        third closure pass; listed in ``signoff/pending``
+   * - S9
+     - The fabric arbiter's request register took ``fab_req_ready`` as its
+       load condition, and the same signal, through the round-robin grant,
+       was the pop of every one of the nine input stations, which the floorplan
+       spreads along the spine beside their requesters. The fabric's ready thus
+       crossed the block from the west end into nine clock gate enables in
+       the cycle in which it arrived, against the plan's rule that no
+       combinational path runs along the spine. With the fabric's input delay
+       of 470 ps, the third closure pass's top missed setup on these paths by
+       224.8 ps at SS and 69.8 ps at TT.
+     - high
+     - A two-entry output station (``u_out_station``, the design's link
+       station) takes the fabric's ready at the west end, and its head
+       register is the fabric request register. The arbiter grants into it on
+       its registered ready. A grant is on the fabric in the next cycle, as
+       before, and the spare entry keeps one request a cycle while the
+       fabric's ready falls for a cycle.
+     - * the fabric arbiter's unit bench (``make -f tests/unit/top.mk
+         plr_fab_arb``): every request once and in order under random
+         back-pressure, the fair rotation at full rate, and idle only once
+         every read has returned
+       * the sign-off command's ``bench`` check at the top and its ``slack``
+         check at the top
+     - see the run record Fourth closure pass

@@ -339,7 +339,9 @@ Other units
      - 1,500
    * - ``plr_fab_arb``
      - round-robin fabric request arbiter over the four slices, the four index
-       banks and the tile-table reader, with the tag mapping
+       banks and the tile-table reader, with the tag mapping; a two-entry
+       output station at the west end takes the fabric's ready, so that it
+       reaches no station along the spine (design review S9)
      - 1,000
    * - ``plr_fill_bus``
      - fabric edge register, centre station and the decode of each slice's

@@ -1,9 +1,12 @@
 // Fabric request arbiter for the four slices, the four index banks and the tile-table reader.
 // Each requester lands in its own two-entry station, so every ready it sees comes from a
 // flop and no combinational path runs along the spine. A round-robin choice over the
-// station heads loads the fabric request register, and the requester's number and tag
-// are packed into the fabric tag so that returns route without a lookup. We also count
-// the reads in flight, so that dispatch can tell when the fabric has gone quiet.
+// station heads loads a two-entry output station, whose head register drives the fabric
+// request, and the requester's number and tag are packed into the fabric tag so that
+// returns route without a lookup. The output station takes the fabric's ready at the west
+// end: the arbiter sees only its registered ready, so fab_req_ready reaches no station
+// along the spine. We also count the reads in flight, so that dispatch can tell when the
+// fabric has gone quiet.
 module plr_fab_arb (
   input  logic             clk,
   input  logic             rst_n,
@@ -51,6 +54,7 @@ module plr_fab_arb (
   logic [WIDTH-1:0]      granted_request;
   logic                  output_free;
   logic                  issue;
+  logic [WIDTH-1:0]      out_request;
   logic [7:0]            outstanding;
 
   // Requests with their fabric tags
@@ -86,8 +90,8 @@ module plr_fab_arb (
     );
   end
 
-  // Round robin from the requester after the last grant
-  assign output_free = ~fab_req_valid | fab_req_ready;
+  // Round robin from the requester after the last grant, into the output station when it
+  // has room; its ready is a register, so a grant waits for no fabric ready
   assign masked = head_valid & priority_mask;
   assign masked_first = masked & (~masked + 1'b1);
   assign plain_first = head_valid & (~head_valid + 1'b1);
@@ -105,23 +109,30 @@ module plr_fab_arb (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '1;
-      fab_req_valid <= 1'b0;
-    end else begin
-      if (issue) begin
-        priority_mask <= ~((grant << 1) - 1'b1);
-      end
-      if (output_free) begin
-        fab_req_valid <= head_valid != '0;
-      end
+    end else if (issue) begin
+      priority_mask <= ~((grant << 1) - 1'b1);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      fab_req_addr <= granted_request[WIDTH-1:8];
-      fab_req_tag <= granted_request[7:0];
-    end
-  end
+  // Output station: its head is the fabric request register. A grant in one cycle is on
+  // the fabric in the next, as it was with a plain register, and the spare entry keeps
+  // the full rate while the fabric's ready is low for a cycle.
+  plr_link_station #(
+    .WIDTH (WIDTH)
+  ) u_out_station (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .in_valid  (head_valid != '0),
+    .in_ready  (output_free),
+    .in_data   (granted_request),
+    .out_valid (fab_req_valid),
+    .out_ready (fab_req_ready),
+    .out_data  (out_request)
+  );
+
+  assign fab_req_addr = out_request[WIDTH-1:8];
+  assign fab_req_tag = out_request[7:0];
 
   // Reads in flight
   always_ff @(posedge clk) begin
