@@ -64,7 +64,7 @@ PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
 
 .PHONY: pictures model all synth-slice floorplan-slice place-slice abstract-slice \
   synth-top floorplan-top place-top check-floorplan early-slice early-top ci \
-  cts-slice route-slice eco-slice trim-slice final-slice gds-slice cts-top route-top eco-top trim-top final-top gds-top abstract-top \
+  cts-slice route-slice eco-slice trim-slice final-slice gds-slice cts-top route-top eco-top trim-top eco2-top final-top gds-top abstract-top \
   handoff signoff bumps clean
 
 all: handoff
@@ -218,6 +218,43 @@ eco-top: route-top
 trim-top: eco-top
 	$(RUN_STAGE) $(TOP_DIR)/trim/5_route.odb "$(call trim_step,$(TOP_PLACE_ORFS),$(TOP_DIR))" \
 	  $(TOP_DIR)/eco/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
+
+# A second ECO round at the top, on the trimmed level, in a folder of its
+# own; a trial stage that the top's finish does not read yet. Every cell of
+# the first round is routed by now, so its hold sessions see the first
+# round's leaf clock buffers with their wires, which they did not in the
+# first round (FF hold -14.0 ps at sign-off on 21 registers behind them,
+# run record Third closure pass). Between the setup and hold sessions,
+# flow/eco_balance.tcl balances the port registers' clock drivers on the
+# routed parasitics and upsizes leaf buffers whose register pins read too
+# much slew. The setup session adds no leaf buffers here, and its slew
+# repair keeps a margin of 20% (SLEW_MARGIN), since the sign-off extraction
+# read 28 pins up to 62 ps over the limit that the first round had met in
+# the flow's extraction. On the third closure pass's top it brought port
+# register skew within its limit and slew misses from 28 pins to 6, but
+# hold at FF went from -14.0 to -26.3 ps, since its hold sessions again saw
+# the new clock buffers unrouted, and clock pin slew stayed at 89.0 ps
+# (run record Fourth closure pass, The second ECO round).
+TOP_ECO2_DIR = $(TOP_DIR)/eco2
+PLR_ECO_PORT_SKEW = 30
+PLR_ECO_CLOCK_SLEW = 60
+TOP_ECO2_ORFS = $(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_ECO2_DIR)) LOG_DIR=$(abspath $(TOP_ECO2_DIR))/logs \
+  REPORTS_DIR=$(abspath $(TOP_ECO2_DIR))/reports SLEW_MARGIN=20 \
+  PLR_ECO_PORT_SKEW=$(PLR_ECO_PORT_SKEW) PLR_ECO_CLOCK_SLEW=$(PLR_ECO_CLOCK_SLEW)
+eco2_steps = $(call eco_step,$(1),$(2),setup,PLR_ECO_CLOCK_REACH=1000000) && \
+  $(1) PLR_ECO_DIR=$(abspath $(2))/eco CORNERS=ss RUN_SCRIPT=$(CURDIR)/flow/eco_balance.tcl \
+    RUN_LOG_NAME_STEM=5_4_eco_balance run && \
+  $(call eco_step,$(1),$(2),hold,CORNERS=ss) && $(call eco_step,$(1),$(2),shift,PLR_SDC=$(abspath $(3))) && \
+  $(call eco_step,$(1),$(2),last,CORNERS=ff)
+
+eco2-top: trim-top
+	$(RUN_STAGE) $(TOP_ECO2_DIR)/eco/5_route.odb \
+	  "rm -rf $(TOP_ECO2_DIR) && mkdir -p $(TOP_ECO2_DIR)/eco/logs $(TOP_ECO2_DIR)/eco/reports \
+	     $(TOP_ECO2_DIR)/logs $(TOP_ECO2_DIR)/reports && \
+	   cp $(TOP_DIR)/trim/5_route.odb $(TOP_DIR)/trim/5_route.sdc $(TOP_ECO2_DIR)/ && \
+	   $(call eco2_steps,$(TOP_ECO2_ORFS),$(TOP_ECO2_DIR),$(TOP_SHIFT_SDC)) && \
+	   if [ -f $(TOP_ECO2_DIR)/eco/5_4_eco_placed.odb ]; then $(call eco_route,$(TOP_ECO2_ORFS),$(TOP_ECO2_DIR)); fi" \
+	  $(TOP_DIR)/trim/5_route.odb.key flow/eco.tcl flow/eco_balance.tcl flow/closure.mk $(TOP_SDC) $(TOP_SHIFT_SDC)
 
 final-top: trim-top gds-slice
 	$(RUN_STAGE) $(TOP_DIR)/6_final.gds \
