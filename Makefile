@@ -304,9 +304,12 @@ handoff: abstract-slice abstract-top
 	ls -l $(HANDOFF) $(HANDOFF)/*
 
 # Every level rebuilt to GDS, then the sign-off command at each level and
-# the project's own checks; outside CI, and hours long
+# the project's own checks; outside CI, and hours long. The hand-off is
+# written again afterwards, so that it holds the sign-off reports and the
+# record that the runs just wrote; the status is the sign-off's.
 signoff: handoff
-	scripts/signoff_all
+	status=0; scripts/signoff_all || status=$$?; \
+	  $(MAKE) --no-print-directory handoff && exit $$status
 
 # Supply feed points of the top's bumps for the static drop analysis,
 # a generated file that is committed

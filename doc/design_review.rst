@@ -378,4 +378,9 @@ placement or routing exists yet.
          every read has returned
        * the sign-off command's ``bench`` check at the top and its ``slack``
          check at the top
-     - see the run record Fourth closure pass
+     - passed for its paths: on the top built from a clean checkout of
+       commit b6b2315, ``fab_req_ready`` reaches no clock gate, and its worst
+       path, into the arbiter's 8-bit count of reads in flight, misses by
+       38.6 ps at SS (-224.8 ps before), behind the loop of S8 (run record
+       Fourth closure pass). The unit bench, the top's bench (15 of 15),
+       coverage and the mutant draw pass

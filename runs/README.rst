@@ -328,3 +328,36 @@ Records of the runs are beside this file.
      -
      - 193,598 cells
      - closure_third_pass.rst
+   * - top, second ECO round on trial (port register balance, slew margin), on the third pass's top
+     - top
+     - 1774f65 (RTL), working tree before 45b9537 (flow)
+     - routed, sign-off slack, clocks and electrical only (``--only``)
+     - -247.8
+     - -28,920
+     - -26.3 ps at FF, -23.1 ps in shift
+     - none reported by incremental global routing
+     - 0 after detailed routing; sign-off drc not run
+     - 615 cells added or resized
+     - closure_fourth_pass.rst
+   * - slice, make signoff from a clean checkout
+     - slice
+     - b6b2315
+     - GDS, recorded sign-off (SIGNOFF OPEN, 27 passed)
+     - -9.8
+     - -24.3
+     - met (+4.3 ps at FF)
+     - none reported
+     - 0
+     - byte for byte the third pass's slice
+     - closure_fourth_pass.rst
+   * - top, make signoff from a clean checkout (fabric arbiter's output station)
+     - top
+     - b6b2315
+     - GDS of the assembled block, recorded sign-off (SIGNOFF OPEN, 25 passed)
+     - -334.8
+     - -26,310
+     - -24.1 ps at FF, -48.7 ps in shift
+     - none reported
+     - 0
+     - 22,725 cells at synthesis
+     - closure_fourth_pass.rst

@@ -6,19 +6,19 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The design is not signed off.** The RTL is frozen at commit 1774f65. Both levels were taken from their routed databases of the second closure pass through a new ECO stage in the third closure pass (repeaters and leaf clock buffers of proper size, a hold session in shift mode, and the ECO's cells routed into the routed level instead of the whole level being routed again) and signed off with `--record`. The slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path); the top says SIGNOFF OPEN with slack, clocks, electrical and levels open (25 checks passed). The index request loop through the top (setup -251.5 ps, -277.0 ps in flat timing) cannot close in one cycle with this RTL, which the run record Third closure pass derives. Every remaining miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.1 below. `make signoff` has not yet run end to end from a clean checkout.
+**The design is not signed off.** The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass). It rebuilt the slice byte for byte as the third closure pass had built it, and the slice again says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). The top, rebuilt with the new arbiter, says SIGNOFF OPEN with slack, clocks, electrical and levels open (25 checks passed; drc, lvs, routing, IR drop and equivalence pass). Port register skew now passes, but the new placement gave the index request loop -334.8 ps (-251.5 ps on the third pass's top), clock pin slew 233.1 ps at TT and 47 slew pins. The loop cannot close in one cycle with this RTL, which the run record Third closure pass derives. A second ECO round at the top (`make eco2-top`) was tried on the third pass's top and is not yet part of the flow. Every remaining miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.1 below.
 
 ## Targets and results
 
-Each figure names the run that made it. "Slice sign-off" is `signoff run signoff/plr_slice.toml --record` on the slice of flow commit 9561dcb (SIGNOFF OPEN, 27 checks passed), and "top sign-off" is `signoff run signoff/plr_top.toml --record` on the top of flow commit 9561dcb built on that slice (SIGNOFF OPEN, 25 checks passed; run record Third closure pass). The own checks (`make checks`, `make cell-classes`, `make scan-shift`) ran on the same databases, with the sign-off command's extraction for the slice and the flow's for the top. Figures that rest on the typical-only SRAM views are estimates.
+Each figure names the run that made it. "Clean slice sign-off" and "clean top sign-off" are the `signoff run signoff/NAME.toml --record` runs of `make signoff` from a clean checkout of commit b6b2315 (run record Fourth closure pass); the slice there is byte for byte the slice of the third closure pass. "Slice sign-off" and "top sign-off" are the third closure pass's runs on flow commit 9561dcb and RTL 1774f65 (run record Third closure pass); the top's figures from them describe the top before the fabric arbiter's change. The own checks (`make checks`, `make cell-classes`, `make scan-shift`) ran on the third pass's databases, with the sign-off command's extraction for the slice and the flow's for the top, except where a row says otherwise. Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -9.8 ps (4 endpoints, the `ireq_ready` input; -15.0 ps before), hold met (+4.3 ps at FF; -4.6 ps before) | slice sign-off |
-| main clock, top | as above | setup -251.5 ps at SS (261 endpoints, the index request loop; -466.9 ps before) and -69.8 ps at TT (`fab_req_ready` into a clock gate enable), hold -6.6 ps at TT, -14.0 ps at FF and -28.3 ps in shift mode (-24.8 and -50.9 ps before) | top sign-off |
+| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -9.8 ps (4 endpoints, the `ireq_ready` input; -15.0 ps in the second closure pass), hold met (+4.3 ps at FF) | clean slice sign-off, as the slice sign-off |
+| main clock, top | as above | clean build: setup -334.8 ps at SS (182 endpoints, the index request loop) and -53.5 ps at TT (the loop); input ports into the top's registers and slice pins miss by up to 71.9 ps at SS (`fab_rsp_data`); hold -7.6 ps at TT, -24.1 ps at FF and -48.7 ps in shift mode. Third pass: setup -251.5 ps at SS, -69.8 ps at TT (`fab_req_ready` into a clock gate enable, since cured, design review S9), hold -14.0 ps at FF and -28.3 ps in shift mode | clean top sign-off; top sign-off |
 | flat timing across both levels | met in both modes at SS and FF | setup -277.0 ps at func SS (index request loop; -510.9 ps before); hold +1.0 ps at SS and -14.0 ps at FF (-40.9 and -40.3 ps before); stage misses: index SRAM read -37.7 ps, fill centre station to slice 0 -28.1 ps, feedthrough west port to slice 0 -59.3 ps and slice 3 to east port -111.7 ps | `make flat-timing` |
 | slice port budgets in four places | met | 38 budget items missed (42 before), for example `ireq_id[4]` at 1,021.4 ps against 750 ps at slice 0 | `make port-budgets` |
-| clocks | port register skew at most 46.9 ps, clock slew at most 60 ps at TT | slice passes; top port skew 59.0 ps at SS (44.8 ps before), 17 clock pins at 93.4 ps of slew at TT (37 at 181.0 ps before) | both sign-off runs |
+| clocks | port register skew at most 46.9 ps, clock slew at most 60 ps at TT | slice passes; top, clean build: port register skew passes, clock pin slew 233.1 ps at TT on 27 pins (`u_irsp_xbar/g_slice[3].near_data[51]`); third pass: port skew 59.0 ps at SS, 17 clock pins at 93.4 ps | clean sign-off runs; top sign-off |
 | insertion delay | top registers balanced to the slices' registers | mean at SS: top 881.8 ps, slices 897.8 to 953.7 ps; the top's registers spread over 142.7 ps (151.9 ps before) | `make clock-report` |
 | memory clock lead | each memory ahead of its registers | slice memories -16.6 to 66.2 ps at SS and -43.6 to 41.0 ps at FF, the record SRAMs being the late ones; in flat timing -31.1 to 66.2 ps at SS | `make clock-report` |
 | peak throughput | 4 triangles a cycle | 4.0 | bench, slice sign-off |
@@ -55,7 +55,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make -C tests/latency` | the fill, index and feedthrough latencies over 24 seeds, the fill-wait run, and the four-state reset simulation in Icarus |
 | `make pictures` | the layout pictures in `doc/images` |
 
-On this machine, in the second closure pass, the slice took 11 minutes from floorplan to placement, 2 for the tree, 3 for global routing and 35 for detailed routing on 10 threads, and the top about 14 minutes to placement, 6 for the tree and its balance, 5 for global routing and 45 for detailed routing on 11 threads. In the third closure pass the ECO's sessions took about 3 minutes at the slice and 4 at the top, and its routing of the new cells into the routed level 46 minutes at the slice on 5 threads (its first detailed routing stopped on a pin without access point and ran again) and 48 at the top on 10, with both levels running side by side; the trim, finish and views took about 10 minutes a level. The slice's sign-off run took about 20 minutes on 5 jobs and the top's about 45 on 7, most of it in its drc and mutant checks. A full `make signoff` from a clean checkout therefore takes about five hours on this machine; it has not been timed end to end.
+On this machine, in the fourth closure pass, `make NUM_CORES=12 SIGNOFF_JOBS=8 signoff` from a clean checkout took 1 hour 30 minutes for the slice from an empty `build/` to its views, of which 40 minutes were routing and 32 the ECO. The top then took 3 hours 22 minutes to its views: 16 minutes to placement, 10 for the tree and its balance, 51 for routing, and the ECO's routing twice, 74 and 35 minutes, since the first stopped on a pin without access point. So 4 hours 51 minutes passed from the empty folder to the hand-off views, while other runs shared the machine. The slice's sign-off run then took about 12 minutes on 8 jobs (run record Fourth closure pass). In the third closure pass the slice's sign-off run took about 20 minutes on 5 jobs and the top's about 45 on 7, most of it in its drc and mutant checks. A full `make signoff` therefore takes about six hours on this machine.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module and, for `make model`, rumur. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed.
 
