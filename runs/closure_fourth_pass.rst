@@ -351,3 +351,48 @@ split only 3 clock nets here, against 7 there, and left the leaf net of
 show behind the loop (``fab_rsp_data`` -71.9 ps, the feedthrough and raster
 readies -59 to -65 ps) were not measured on the third pass's top in this
 pass, since that top's sign-off folder was emptied by a later run.
+
+Own checks of the clean build
+-----------------------------
+
+``scripts/signoff_all`` ran ``make checks`` without ``-k``, so it stopped
+once flat timing had failed, and ``make -k port-budgets clock-report
+slvt-share ir-sum utilization`` was run by hand in the clean clone after it.
+``scripts/signoff_all`` now runs ``make -k checks``. ``make signoff`` ended
+with SIGNOFF ALL FAIL after 5 hours 58 minutes; the scan shift simulation,
+the latency bench on 24 seeds, its fill-wait run and the four-state reset
+simulation passed in it.
+
+- Flat timing (``make flat-timing``): setup -359.9 ps at func SS, on the index
+  request loop at slices 0 and 3 (-179.6 and -282.0 ps at slices 1 and 2).
+  Hold -9.8 ps at SS, -24.4 ps at FF, and -30.4 and -30.6 ps in shift mode.
+  Hold inside ``u_slice2`` is -0.8 ps at FF. Stage misses: the fill hop from
+  the centre station to slice 3 -96.8 ps and to slice 0 -32.4 ps, the
+  feedthrough from the west port into slice 0 -52.9 ps (hold -5.5 ps at FF)
+  and from slice 3 to the east port -64.8 ps, and the index result to the
+  crossbar -0.4 ps of hold at FF. 22 items failed.
+- Port budgets (``make port-budgets``): 39 items missed in the four placed
+  contexts, for example ``ireq_id[3]`` at 1,063.4 ps against 750 ps and
+  ``ireq_ready`` at 932.1 ps against 640 ps at slice 0, and ``irsp_retry``
+  hold at -59.5 ps at slice 1.
+- Clock report (``make clock-report``, now with the sign-off extraction at
+  both levels): the top's registers have a mean of 921.6 ps at SS and spread
+  over 229.8 ps, against slices at 933.2, 976.9, 959.0 and 907.0 ps. Memory
+  clock lead -17.7 to 66.2 ps at SS and -43.9 to 41.0 ps at FF in flat
+  timing, the slice's record SRAMs being the late ones as before.
+- SLVT share: slice 4.66%, top 17.42%, block 7.12% (passes).
+- IR sum: 2.45% VDD, 2.73% VSS (passes).
+- Utilization: 52.25% against 52% (fails, as before).
+
+Open after this pass
+--------------------
+
+The index request loop (design review S8) is the top's worst setup, now
+-334.8 ps at sign-off, and stays a limit of the RTL. The rebuilt top also
+shows what the loop hid on both tops: input ports miss by up to 71.9 ps at
+SS. Hold fails by 24.1 ps at FF and 48.7 ps in shift mode. Clock pin slew is
+233.1 ps on one leaf net of the index return crossbar, and 47 slew pins
+remain. The second ECO round's balance would need a hold-only round after
+its routing before the top's finish can read it, and a long leaf net needs
+splitting, which upsizing its driver did not replace. The slice keeps its
+-9.8 ps on ``ireq_ready`` and its 52.25% utilization.

@@ -16,21 +16,21 @@ Each figure names the run that made it. "Clean slice sign-off" and "clean top si
 |---|---|---|---|
 | main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -9.8 ps (4 endpoints, the `ireq_ready` input; -15.0 ps in the second closure pass), hold met (+4.3 ps at FF) | clean slice sign-off, as the slice sign-off |
 | main clock, top | as above | clean build: setup -334.8 ps at SS (182 endpoints, the index request loop) and -53.5 ps at TT (the loop); input ports into the top's registers and slice pins miss by up to 71.9 ps at SS (`fab_rsp_data`); hold -7.6 ps at TT, -24.1 ps at FF and -48.7 ps in shift mode. Third pass: setup -251.5 ps at SS, -69.8 ps at TT (`fab_req_ready` into a clock gate enable, since cured, design review S9), hold -14.0 ps at FF and -28.3 ps in shift mode | clean top sign-off; top sign-off |
-| flat timing across both levels | met in both modes at SS and FF | setup -277.0 ps at func SS (index request loop; -510.9 ps before); hold +1.0 ps at SS and -14.0 ps at FF (-40.9 and -40.3 ps before); stage misses: index SRAM read -37.7 ps, fill centre station to slice 0 -28.1 ps, feedthrough west port to slice 0 -59.3 ps and slice 3 to east port -111.7 ps | `make flat-timing` |
-| slice port budgets in four places | met | 38 budget items missed (42 before), for example `ireq_id[4]` at 1,021.4 ps against 750 ps at slice 0 | `make port-budgets` |
+| flat timing across both levels | met in both modes at SS and FF | clean build: setup -359.9 ps at func SS (the index request loop); hold -9.8 ps at SS, -24.4 ps at FF and -30.6 ps in shift mode; hold inside slice 2 -0.8 ps at FF; stage misses: fill centre station to slice 3 -96.8 ps and to slice 0 -32.4 ps, feedthrough west port to slice 0 -52.9 ps and slice 3 to east port -64.8 ps (third pass: -277.0 ps, hold -14.0 ps at FF) | `make flat-timing` in the clean run |
+| slice port budgets in four places | met | clean build: 39 budget items missed (38 on the third pass's top), for example `ireq_id[3]` at 1,063.4 ps against 750 ps at slice 0 and `irsp_retry` hold at -59.5 ps at slice 1 | `make port-budgets` in the clean run |
 | clocks | port register skew at most 46.9 ps, clock slew at most 60 ps at TT | slice passes; top, clean build: port register skew passes, clock pin slew 233.1 ps at TT on 27 pins (`u_irsp_xbar/g_slice[3].near_data[51]`); third pass: port skew 59.0 ps at SS, 17 clock pins at 93.4 ps | clean sign-off runs; top sign-off |
-| insertion delay | top registers balanced to the slices' registers | mean at SS: top 881.8 ps, slices 897.8 to 953.7 ps; the top's registers spread over 142.7 ps (151.9 ps before) | `make clock-report` |
-| memory clock lead | each memory ahead of its registers | slice memories -16.6 to 66.2 ps at SS and -43.6 to 41.0 ps at FF, the record SRAMs being the late ones; in flat timing -31.1 to 66.2 ps at SS | `make clock-report` |
+| insertion delay | top registers balanced to the slices' registers | clean build, sign-off extraction: mean at SS of the top's registers 921.6 ps, slices 907.0 to 976.9 ps; the top's registers spread over 229.8 ps (142.7 ps on the third pass's top, flow extraction) | `make clock-report` in the clean run |
+| memory clock lead | each memory ahead of its registers | slice memories -16.6 to 66.2 ps at SS and -43.6 to 41.0 ps at FF, the record SRAMs being the late ones; in flat timing of the clean build -17.7 to 66.2 ps at SS and -43.9 to 41.0 ps at FF | `make clock-report` in the clean run |
 | peak throughput | 4 triangles a cycle | 4.0 | bench, slice sign-off |
 | fill latency | at most 5 cycles, equal for every slice | 2 cycles at every slice | latency bench, 24 seeds |
 | index round trip on a hit | at most 7 cycles | 4 to 7 cycles; a line fill waits at most 303 cycles, 51 in the directed run | latency bench and fill-wait run |
 | feedthrough latency | at most 7 cycles | 4 cycles | latency bench, 24 seeds |
 | slice outline | 3:2 at 52% utilization, die at most 25,118 um2 | die 193.68 x 129.60 um, 25,101 um2; 52.25% used | slice sign-off, `make utilization` |
-| cells | about 118,000 placed in the block | 193,598 (39,128 a slice, 37,086 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,624 at the top at synthesis | `make slvt-share`, `make cell-classes` |
-| SLVT share | at most 35% | slice 4.66%, top 18.33%, block 7.28% | `make slvt-share` |
-| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice 0.37% VDD, 0.36% VSS; top 2.09% VDD, 2.37% VSS; sums 2.45% and 2.73% | both sign-off runs, `make ir-sum` |
-| routing | DRC and LVS clean, no overflow | routing, drc and lvs pass at both levels (the top's drc on the assembled block's GDS); the ECO's incremental global routing reported no congestion | both sign-off runs |
-| equivalence | netlists equal to the RTL | equiv and rtl pass at both levels | both sign-off runs |
+| cells | about 118,000 placed in the block | clean build: 193,891 (39,128 a slice, 37,379 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,725 at the top at synthesis | `make slvt-share` in the clean run, clean sign-off runs |
+| SLVT share | at most 35% | clean build: slice 4.66%, top 17.42%, block 7.12% | `make slvt-share` in the clean run |
+| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | clean build: slice 0.37% VDD, 0.36% VSS; top 2.09% VDD, 2.38% VSS; sums 2.45% and 2.73% | clean sign-off runs, `make ir-sum` in the clean run |
+| routing | DRC and LVS clean, no overflow | routing, drc and lvs pass at both levels in the clean build (the top's drc on the assembled block's GDS, 366 of 1,826 windows) and in the third pass | clean sign-off runs |
+| equivalence | netlists equal to the RTL | equiv and rtl pass at both levels in the clean build | clean sign-off runs |
 | scan | full scan, 8 chains a slice, 8 at the top | every chain shifts: slice 907 or 908 flops, top 4,383 to 4,388 through slices 0 to 3 and then the top's own flops | `make scan-shift` |
 | power | reported | 426.4 mW for the block: 89.5 mW a slice and 68.3 mW at the top (workload, typical corner) | both sign-off runs (estimate) |
 | coverage | 90% of lines and branches | 100% of lines and 99.7% of branches | slice sign-off |
