@@ -660,31 +660,33 @@ What was not checked
 ====================
 
 These items are open for the chip. Each miss stands with its figure and
-cause in ``signoff/pending``; the figures below are from the third closure
-pass (run record Third closure pass).
+cause in ``signoff/pending``; the figures below are from the build of
+commit b6b2315 from a clean checkout (run record Fourth closure pass).
 
 * Neither level is signed off. The slice says SIGNOFF OPEN with only slack
   open: setup -9.8 ps at four endpoints, on ``ireq_ready`` into the index
-  request logic; its hold is met. The top misses setup by 251.5 ps on the
-  index request loop and by 69.8 ps at TT on ``fab_req_ready`` into a fabric
-  station's clock gate, hold by up to 14.0 ps at FF and 28.3 ps in shift
-  mode, the slew limit on 28 pins, the clock slew limit on 17 pins and the
-  port register skew by 12.1 ps.
+  request logic; its hold is met. The top misses setup by 334.8 ps on the
+  index request loop, input ports by up to 71.9 ps at SS (``fab_rsp_data``,
+  the feedthrough and raster readies, and ``fab_req_ready`` by 38.6 ps),
+  hold by up to 24.1 ps at FF and 48.7 ps in shift mode, the slew limit on
+  47 pins and the clock slew limit on 27 pins; its port register skew
+  passes.
 * The index request loop runs from a slice's ``ireq_valid`` through the top's
   request crossbar and back to the request logic of every slice in one
-  cycle, and flat timing misses it by up to 277.0 ps. The run record derives
+  cycle, and flat timing misses it by up to 359.9 ps. The run record derives
   that no placement closes it; breaking it needs a register that either
   lengthens the index round trip past its bound of 7 cycles under collisions
   or halves a slice's request rate.
-* ``make signoff`` has not run end to end from a clean checkout; the levels
-  were built by the make stages that the run record names.
-* Flat timing across both levels misses setup by 277.0 ps at SS and hold by
-  14.0 ps at FF, and the slice's port budgets miss 38 items in their four
-  placed contexts (``make flat-timing``, ``make port-budgets``). The top's
-  flat figures use the flow's extraction.
-* At SS the top's registers have a mean clock arrival of 881.8 ps against
-  the slices' 897.8 to 953.7 ps, and the record SRAMs are clocked up to
-  43.6 ps after their registers at FF.
+* ``make signoff`` ran end to end from a clean checkout of commit b6b2315
+  in 5 hours 58 minutes and ended with SIGNOFF ALL FAIL (both levels OPEN,
+  flat timing failing); its hand-off view set had no sign-off report, since
+  the target then wrote it before signing off.
+* Flat timing across both levels misses setup by 359.9 ps at SS and hold by
+  24.4 ps at FF, and the slice's port budgets miss 39 items in their four
+  placed contexts (``make flat-timing``, ``make port-budgets``, clean build).
+* At SS the top's registers have a mean clock arrival of 921.6 ps against
+  the slices' 907.0 to 976.9 ps and spread over 229.8 ps, and the record
+  SRAMs are clocked up to 43.9 ps after their registers at FF.
 * The slice uses 52.25% of its core against the 52% of its outline.
 * Not covered by any run: the ports with the chip's own drivers and loads in
   place of a ``BUFx2`` and 4 fF, the ``scan_en`` and ``test_mode``
