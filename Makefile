@@ -64,7 +64,7 @@ PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
 
 .PHONY: pictures model all synth-slice floorplan-slice place-slice abstract-slice \
   synth-top floorplan-top place-top check-floorplan early-slice early-top ci \
-  cts-slice route-slice eco-slice trim-slice final-slice gds-slice cts-top route-top eco-top trim-top eco2-top final-top gds-top abstract-top \
+  cts-slice route-slice eco-slice trim-slice final-slice gds-slice cts-top route-top eco-top trim-top eco2-top eco3-top final-top gds-top abstract-top \
   handoff signoff bumps clean
 
 all: handoff
@@ -219,48 +219,62 @@ trim-top: eco-top
 	$(RUN_STAGE) $(TOP_DIR)/trim/5_route.odb "$(call trim_step,$(TOP_PLACE_ORFS),$(TOP_DIR))" \
 	  $(TOP_DIR)/eco/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC)
 
-# A second ECO round at the top, on the trimmed level, in a folder of its
-# own; a trial stage that the top's finish does not read yet. Every cell of
-# the first round is routed by now, so its hold sessions see the first
-# round's leaf clock buffers with their wires, which they did not in the
-# first round (FF hold -14.0 ps at sign-off on 21 registers behind them,
-# run record Third closure pass). Between the setup and hold sessions,
-# flow/eco_balance.tcl balances the port registers' clock drivers on the
-# routed parasitics and upsizes leaf buffers whose register pins read too
-# much slew. The setup session adds no leaf buffers here, and its slew
-# repair keeps a margin of 20% (SLEW_MARGIN), since the sign-off extraction
-# read 28 pins up to 62 ps over the limit that the first round had met in
-# the flow's extraction. On the third closure pass's top it brought port
-# register skew within its limit and slew misses from 28 pins to 6, but
-# hold at FF went from -14.0 to -26.3 ps, since its hold sessions again saw
-# the new clock buffers unrouted, and clock pin slew stayed at 89.0 ps
-# (run record Fourth closure pass, The second ECO round).
+# A second and a third ECO round at the top, each in a folder of its own.
+# The second runs on the trimmed level. Every cell of the first round is
+# routed by now, so it reads the first round's leaf clock buffers with
+# their wires. Between its setup and hold sessions, flow/eco_balance.tcl
+# balances the port registers' clock drivers on the routed parasitics and
+# splits leaf clock nets whose register pins read too much slew. Its setup
+# session adds no leaf buffers, and its slew repair keeps a margin of 20%
+# (SLEW_MARGIN), since the sign-off extraction read 28 pins up to 62 ps
+# over the limit that the first round had met in the flow's extraction. On
+# the third closure pass's top this round brought port register skew
+# within its limit and slew misses from 28 pins to 6, but hold at FF went
+# from -14.0 to -26.3 ps, since its hold sessions saw the new clock
+# buffers unrouted (run record Fourth closure pass, The second ECO round).
+# The third round therefore repairs slew and hold alone, once the second
+# round's buffers have their wires; on that trial its sessions read hold
+# as the sign-off command had (-13.2 ps at SS, -6.8 ps in shift mode,
+# -5.0 ps at FF) and repaired it. The top is finished from the third round.
 TOP_ECO2_DIR = $(TOP_DIR)/eco2
+TOP_ECO3_DIR = $(TOP_DIR)/eco3
 PLR_ECO_PORT_SKEW = 30
 PLR_ECO_CLOCK_SLEW = 60
-TOP_ECO2_ORFS = $(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_ECO2_DIR)) LOG_DIR=$(abspath $(TOP_ECO2_DIR))/logs \
-  REPORTS_DIR=$(abspath $(TOP_ECO2_DIR))/reports SLEW_MARGIN=20 \
+eco_round_orfs = $(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(1)) LOG_DIR=$(abspath $(1))/logs \
+  REPORTS_DIR=$(abspath $(1))/reports SLEW_MARGIN=20 \
   PLR_ECO_PORT_SKEW=$(PLR_ECO_PORT_SKEW) PLR_ECO_CLOCK_SLEW=$(PLR_ECO_CLOCK_SLEW)
+TOP_ECO2_ORFS = $(call eco_round_orfs,$(TOP_ECO2_DIR))
+TOP_ECO3_ORFS = $(call eco_round_orfs,$(TOP_ECO3_DIR))
+eco_hold_steps = $(call eco_step,$(1),$(2),hold,CORNERS=ss) && $(call eco_step,$(1),$(2),shift,PLR_SDC=$(abspath $(3))) && \
+  $(call eco_step,$(1),$(2),last,CORNERS=ff)
 eco2_steps = $(call eco_step,$(1),$(2),setup,PLR_ECO_CLOCK_REACH=1000000) && \
   $(1) PLR_ECO_DIR=$(abspath $(2))/eco CORNERS=ss RUN_SCRIPT=$(CURDIR)/flow/eco_balance.tcl \
     RUN_LOG_NAME_STEM=5_4_eco_balance run && \
-  $(call eco_step,$(1),$(2),hold,CORNERS=ss) && $(call eco_step,$(1),$(2),shift,PLR_SDC=$(abspath $(3))) && \
-  $(call eco_step,$(1),$(2),last,CORNERS=ff)
+  $(call eco_hold_steps,$(1),$(2),$(3))
+eco3_steps = $(call eco_step,$(1),$(2),setup,PLR_ECO_CLOCK_REACH=1000000) && $(call eco_hold_steps,$(1),$(2),$(3))
+# A later round starts from the routed level of the one before ($(1) the
+# round's folder, $(2) the routed level that it copies, $(3) its steps,
+# $(4) its ORFS command)
+eco_round = rm -rf $(1) && mkdir -p $(1)/eco/logs $(1)/eco/reports $(1)/logs $(1)/reports && \
+  cp $(2)/5_route.odb $(2)/5_route.sdc $(1)/ && \
+  $(call $(3),$(4),$(1),$(TOP_SHIFT_SDC)) && \
+  if [ -f $(1)/eco/5_4_eco_placed.odb ]; then $(call eco_route,$(4),$(1)); fi
 
 eco2-top: trim-top
 	$(RUN_STAGE) $(TOP_ECO2_DIR)/eco/5_route.odb \
-	  "rm -rf $(TOP_ECO2_DIR) && mkdir -p $(TOP_ECO2_DIR)/eco/logs $(TOP_ECO2_DIR)/eco/reports \
-	     $(TOP_ECO2_DIR)/logs $(TOP_ECO2_DIR)/reports && \
-	   cp $(TOP_DIR)/trim/5_route.odb $(TOP_DIR)/trim/5_route.sdc $(TOP_ECO2_DIR)/ && \
-	   $(call eco2_steps,$(TOP_ECO2_ORFS),$(TOP_ECO2_DIR),$(TOP_SHIFT_SDC)) && \
-	   if [ -f $(TOP_ECO2_DIR)/eco/5_4_eco_placed.odb ]; then $(call eco_route,$(TOP_ECO2_ORFS),$(TOP_ECO2_DIR)); fi" \
+	  "$(call eco_round,$(TOP_ECO2_DIR),$(TOP_DIR)/trim,eco2_steps,$(TOP_ECO2_ORFS))" \
 	  $(TOP_DIR)/trim/5_route.odb.key flow/eco.tcl flow/eco_balance.tcl flow/closure.mk $(TOP_SDC) $(TOP_SHIFT_SDC)
 
-final-top: trim-top gds-slice
+eco3-top: eco2-top
+	$(RUN_STAGE) $(TOP_ECO3_DIR)/eco/5_route.odb \
+	  "$(call eco_round,$(TOP_ECO3_DIR),$(TOP_ECO2_DIR)/eco,eco3_steps,$(TOP_ECO3_ORFS))" \
+	  $(TOP_ECO2_DIR)/eco/5_route.odb.key flow/eco.tcl flow/closure.mk $(TOP_SDC) $(TOP_SHIFT_SDC)
+
+final-top: eco3-top gds-slice
 	$(RUN_STAGE) $(TOP_DIR)/6_final.gds \
-	  "$(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_DIR))/trim PLR_SLICE_GDS=$(abspath $(SLICE_DIR))/6_final.gds do-finish do-gds && \
-	   cd $(TOP_DIR)/trim && cp $(FINAL_FILES) .." \
-	  $(TOP_DIR)/trim/5_route.odb.key flow/closure.mk $(SLICE_DIR)/6_final.gds.key
+	  "$(TOP_PLACE_ORFS) RESULTS_DIR=$(abspath $(TOP_ECO3_DIR))/eco PLR_SLICE_GDS=$(abspath $(SLICE_DIR))/6_final.gds do-finish do-gds && \
+	   cd $(TOP_ECO3_DIR)/eco && cp $(FINAL_FILES) $(abspath $(TOP_DIR))" \
+	  $(TOP_ECO3_DIR)/eco/5_route.odb.key flow/closure.mk $(SLICE_DIR)/6_final.gds.key
 
 gds-top: final-top
 	$(RUN_STAGE) $(TOP_DIR)/6_final.stubs \

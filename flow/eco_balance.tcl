@@ -18,15 +18,18 @@
 #   them more than half the window after the mean. Port registers are those
 #   that an input port reaches or that reach an output port, scan, test and
 #   reset ports aside, as the sign-off command's port skew counts them.
-# - A leaf buffer whose register clock pins read more than PLR_ECO_CLOCK_SLEW
-#   ps of slew at SS takes the next stronger clock buffer of the tree's list.
+# - A leaf clock net whose register clock pins read more than
+#   PLR_ECO_CLOCK_SLEW ps of slew at SS is cut in two, and the half farther
+#   from its buffer moves to a copy of that buffer (below).
 # The new buffers are placed and routed by the round's last and route
-# sessions, and its hold sessions repair hold around the moved arrivals.
+# sessions, and its hold sessions repair hold around the moved arrivals;
+# since they see the new buffers unrouted, a third round repairs hold again
+# once they have their wires (Makefile, eco3-top).
 # On the third closure pass's top the first repair brought port register
-# skew from 59.0 to 38.0 ps at SS. The second did not cure clock pin slew
-# (89.0 ps at TT, 29 pins), since the resistance of the long leaf wires
-# sets it, and the hold sessions saw the new buffers unrouted, so hold at
-# FF went from -14.0 to -26.3 ps (run record Fourth closure pass).
+# skew from 59.0 to 38.0 ps at SS. Upsizing the leaf buffers instead of
+# cutting their nets did not cure clock pin slew (89.0 ps at TT, 29 pins),
+# since the resistance of the long leaf wires sets it, and hold at FF went
+# from -14.0 to -26.3 ps (run record Fourth closure pass).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_dir $::env(PLR_ECO_DIR)
@@ -191,32 +194,108 @@ dict for {name pins} $groups {
 sta::worst_slack_cmd max
 puts [format "eco_balance: %d balance buffers; mean arrival of clk's registers %.1f ps" $count [balance_mean $registers]]
 
-# Leaf buffers whose register pins read too much slew
+# Leaf nets whose register clock pins read too much slew are split. On the
+# clean build of the fourth closure pass, 27 register clock pins read up to
+# 233.1 ps at TT against 60 ps, all on leaf nets that run 100 um and more:
+# the index return crossbar's leaf behind clkbuf_3_4_0 drives registers
+# from x = 553 to 628 um and, 145 um away, one of the first round's reach
+# buffers. A stronger driver does not cure this, since the wire's
+# resistance sets the slew (a trial of upsizing left 89.0 ps at TT). The
+# net's loads are cut in two at the median along the axis on which they
+# spread most; the half farther from the driver moves to a copy of the
+# driver, placed at that half's centroid and fed from the driver's own
+# input net. The moved loads keep the same number of stages, so their
+# arrival moves by the difference in wire delay alone, and the hold
+# sessions that follow repair hold around it. Register pins of all clocks
+# count, as the sign-off command's clock slew counts them. One cut a net
+# in a round.
 set limit $::env(PLR_ECO_CLOCK_SLEW)
-set strength {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set upsized {}
-foreach pin $registers {
-  set slew [get_property $pin slew_max]
-  if { $slew <= $limit } {
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
+proc balance_hot_leaves { limit } {
+  set hot {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $inst eq "NULL" || ![balance_is_register $inst] } {
       continue
     }
-    set driver [$iterm getInst]
-    set index [lsearch -exact $strength [[$driver getMaster] getName]]
-    if { $index >= 0 && $index < [llength $strength] - 1 && ![dict exists $upsized [$driver getName]] } {
-      dict set upsized [$driver getName] [format "%s, %.1f ps at %s" [[$driver getMaster] getName] $slew [get_full_name $pin]]
-      $driver swapMaster [[ord::get_db] findMaster [lindex $strength [expr { $index + 1 }]]]
+    set slew [get_property $pin slew_max]
+    if { $slew <= $limit } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set name [$net getName]
+    if { ![dict exists $hot $name] || [dict get $hot $name] < $slew } {
+      dict set hot $name $slew
     }
   }
+  return $hot
 }
-dict for {name why} $upsized {
-  puts "eco_balance:   $name upsized from $why"
+
+proc balance_split_leaf { net count } {
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2 } {
+    return ""
+  }
+  set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+  set spread_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set spread_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $spread_x >= $spread_y ? 0 : 1 }]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+  set half [expr { [llength $sorted] / 2 }]
+  set low [lrange $sorted 0 [expr { $half - 1 }]]
+  set high [lrange $sorted $half end]
+  set at [lindex [$driver getLocation] $axis]
+  set low_mid [lindex $low [expr { [llength $low] / 2 }] 1]
+  set high_mid [lindex $high [expr { [llength $high] / 2 }] 1]
+  set moved [expr { abs($high_mid - $at) >= abs($low_mid - $at) ? $high : $low }]
+  set sum_x 0
+  set sum_y 0
+  foreach pair $moved {
+    lassign [[[lindex $pair 0] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name eco_split_$count
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set new_net [odb::dbNet_create $block ${name}_clk]
+  $new_net setSigType CLOCK
+  $copy setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+  $copy setPlacementStatus PLACED
+  foreach pair $moved {
+    set iterm [lindex $pair 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $new_net
+  return [format "%s (%s, %d loads), %d of them moved" [$driver getName] [[$driver getMaster] getName] [llength $loads] [llength $moved]]
 }
+
+set split_count 0
 sta::worst_slack_cmd max
-puts "eco_balance: [dict size $upsized] leaf buffers upsized for clock slew over $limit ps at SS"
+set hot [balance_hot_leaves $limit]
+puts "eco_balance: [dict size $hot] leaf nets with register clock pins over $limit ps at SS"
+dict for {name slew} $hot {
+  set what [balance_split_leaf [$block findNet $name] $split_count]
+  if { $what eq "" } {
+    puts [format "eco_balance:   %s, %.1f ps, left: not a buffer's net of two or more loads" $name $slew]
+    continue
+  }
+  puts [format "eco_balance:   %s, %.1f ps: eco_split_%d beside %s" $name $slew $split_count $what]
+  incr split_count
+}
+# The split nets are judged after routing: until then the old net's
+# extracted wire still runs to the loads that left it, and the new net
+# has none.
+puts "eco_balance: $split_count leaf nets split"
 global_connect
 write_db $eco_dir/5_4_eco.odb
