@@ -251,7 +251,14 @@ eco2_steps = $(call eco_step,$(1),$(2),setup,PLR_ECO_CLOCK_REACH=1000000) && \
   $(1) PLR_ECO_DIR=$(abspath $(2))/eco CORNERS=ss RUN_SCRIPT=$(CURDIR)/flow/eco_balance.tcl \
     RUN_LOG_NAME_STEM=5_4_eco_balance run && \
   $(call eco_hold_steps,$(1),$(2),$(3))
-eco3_steps = $(call eco_step,$(1),$(2),setup,PLR_ECO_CLOCK_REACH=1000000) && $(call eco_hold_steps,$(1),$(2),$(3))
+# The third round also makes hold delay cells on paths with less than
+# PLR_ECO_DELAY_SETUP ps of setup slack faster, where every path through
+# them keeps PLR_ECO_DELAY_HOLD ps of hold slack, the flow's margin after
+# the tree (flow/eco.tcl, step delays)
+PLR_ECO_DELAY_SETUP = 40
+PLR_ECO_DELAY_HOLD = 10
+eco3_steps = $(call eco_step,$(1),$(2),setup,PLR_ECO_CLOCK_REACH=1000000) && \
+  $(call eco_step,$(1),$(2),delays,PLR_ECO_DELAY_SETUP=$(PLR_ECO_DELAY_SETUP) PLR_ECO_DELAY_HOLD=$(PLR_ECO_DELAY_HOLD)) && $(call eco_hold_steps,$(1),$(2),$(3))
 # A later round starts from the routed level of the one before ($(1) the
 # round's folder, $(2) the routed level that it copies, $(3) its steps,
 # $(4) its ORFS command)

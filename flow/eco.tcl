@@ -27,7 +27,7 @@ set eco_name [file tail $eco_dir]
 set ::clock_tree_built 1
 if { $step in { setup trim route } } {
   load_design 5_route.odb 5_route.sdc
-} elseif { $step in { hold last } } {
+} elseif { $step in { hold last delays } } {
   load_design $eco_name/5_4_eco.odb $eco_name/5_4_eco.sdc
 } elseif { $step eq "shift" } {
   # Shift mode's constraints alone: on top of functional mode's, clk_axi
@@ -35,7 +35,7 @@ if { $step in { setup trim route } } {
   file copy -force [lindex $::env(PLR_SDC) 0] $eco_dir/5_4_eco_shift.sdc
   load_design $eco_name/5_4_eco.odb $eco_name/5_4_eco_shift.sdc
 } else {
-  error "eco: PLR_ECO_STEP is $step, not setup, hold, shift, last, route or trim"
+  error "eco: PLR_ECO_STEP is $step, not setup, delays, hold, shift, last, route or trim"
 }
 set block [ord::get_db_block]
 file mkdir $eco_dir
@@ -458,6 +458,69 @@ if { $step eq "route" } {
   puts "eco: [llength $::eco_swapped] threshold swaps, $restored taken back for hold"
   eco_report "after the trim"
   eco_write_unextracted $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route.odb
+} elseif { $step eq "delays" } {
+  # Hold delay cells on paths that miss setup. On the clean build of the
+  # fourth closure pass, fab_rsp_data[153] reached the fill bus's edge
+  # register through two HB4xp67 cells, 254 ps at SS, and missed setup by
+  # 71.9 ps, while its hold slack was +93.7 ps at FF and +205.3 ps at SS in
+  # both modes: 29 of the 44 input paths that missed setup at SS ran
+  # through such cells, placed by the hold repairs after the tree and in
+  # the first round, on other parasitics and clock arrivals. Each delay cell
+  # on a path of clk with less than PLR_ECO_DELAY_SETUP ps of setup slack
+  # takes the fastest of BUFx2 and the smaller delay cells (same threshold
+  # voltage) that leaves every path through it PLR_ECO_DELAY_HOLD ps of hold
+  # slack at both corners, or keeps its master. The setup bar is wider than
+  # the threshold swaps' margin, since the sign-off extraction read these
+  # input paths up to about 30 ps worse than this session's; the hold bar
+  # keeps the trim safe. A cell whose paths already have that much setup
+  # slack, once a cell before it on the path was made faster, is left.
+  # Shift mode is not loaded here; its session follows and repairs what it
+  # needs.
+  set db [ord::get_db]
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $::env(PLR_ECO_DELAY_SETUP)] {
+    set clock [$path_end target_clk]
+    if { $clock eq "NULL" || [get_name $clock] ne "clk" } {
+      continue
+    }
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst ne "NULL" && [regexp {^HB[1-4]xp67_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName]] } {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  set order {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  set trimmed 0
+  dict for {name inst} $cells {
+    regexp {^(HB[1-4]xp67)_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> base vt
+    set original [$inst getMaster]
+    set output [get_pins $name/Y]
+    set before_setup [get_property $output slack_max]
+    set before_hold [get_property $output slack_min]
+    if { $before_setup >= $::env(PLR_ECO_DELAY_SETUP) } {
+      continue
+    }
+    set taken ""
+    foreach faster [lrange $order 0 [expr { [lsearch -exact $order $base] - 1 }]] {
+      $inst swapMaster [$db findMaster ${faster}_ASAP7_75t_$vt]
+      if { [get_property $output slack_min] >= $::env(PLR_ECO_DELAY_HOLD) } {
+        set taken $faster
+        break
+      }
+    }
+    if { $taken eq "" } {
+      $inst swapMaster $original
+      continue
+    }
+    incr trimmed
+    puts [format "eco: %s %s to %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name [$original getName] \
+      [[$inst getMaster] getName] $before_setup [get_property $output slack_max] $before_hold [get_property $output slack_min]]
+  }
+  puts "eco: $trimmed of [dict size $cells] delay cells on paths short of setup made faster"
+  eco_report "after the delay cells"
+  write_db $eco_dir/5_4_eco.odb
 } elseif { $step eq "setup" } {
   # The extracted parasitics have no entry for a net that repair creates,
   # so each new wire segment reads as ideal, and the repair sized its
