@@ -25,6 +25,56 @@ set eco_dir $::env(PLR_ECO_DIR)
 set step $::env(PLR_ECO_STEP)
 set eco_name [file tail $eco_dir]
 set ::clock_tree_built 1
+
+# Clock gates are timed as the sign-off command times them. The kit's
+# sequential Liberty makes a clock gate's clock arc conditional
+# (when "(ENA) + (!ENA * SE)" on its CLK to GCLK timing arcs); the sign-off
+# command reads copies without that condition on those arcs, so that a gate
+# passes the clock whatever its enable. With
+# the kit's files a session timed no check at the AXI registers' data pins
+# in shift mode, and the sign-off command read hold there at -45.4 ps on
+# the top of the fifth closure pass, which no hold session could see to
+# repair (run record Fifth closure pass). Each session therefore reads
+# copies of the sequential files, written in the round's folder, with the
+# condition taken out of the clock arcs (their power groups keep it); every
+# other file is the kit's.
+proc eco_gate_views { dir } {
+  file mkdir $dir
+  set removed 0
+  foreach corner $::env(CORNERS) {
+    set key "[string toupper $corner]_LIB_FILES"
+    set files {}
+    foreach file $::env($key) {
+      if { ![string match *_SEQ_* [file tail $file]] } {
+        lappend files $file
+        continue
+      }
+      set stream [open $file rb]
+      set text [read $stream]
+      close $stream
+      if { [string match *.gz $file] } {
+        set text [zlib gunzip $text]
+      }
+      set count [regsub -all {(timing_type : combinational_(?:rise|fall);)\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+                   $text {\1} text]
+      if { $count == 0 && [string match "*cell (ICG*" $text] } {
+        error "eco: $file has clock gates and none of their clock arcs' conditions"
+      }
+      incr removed $count
+      set copy $dir/[file rootname [file tail [string map {.gz {}} $file]]].lib
+      set stream [open $copy w]
+      puts -nonewline $stream $text
+      close $stream
+      lappend files $copy
+    }
+    set ::env($key) $files
+  }
+  if { $removed == 0 } {
+    error "eco: no clock gate condition was found in the sequential Liberty files"
+  }
+  puts "eco: $removed clock gate arc conditions taken out of the sequential Liberty files"
+}
+eco_gate_views $eco_dir/liberty
 if { $step in { setup trim route } } {
   load_design 5_route.odb 5_route.sdc
 } elseif { $step in { hold last delays } } {
@@ -48,18 +98,11 @@ file mkdir $eco_dir
 # closure pass).
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Constraints against the built tree, with scan enable and test mode free
-# as in the repair after the tree, except in the shift session
-foreach sdc $::env(PLR_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-if { $step ne "shift" } {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-
-# Extracted parasitics, read for each corner. The route session extracts
-# nothing, since it writes the routed database that the level keeps.
+# Extracted parasitics, read for each corner, before the constraints, so
+# that the port delays count from the register nearest the mean clock
+# arrival with these parasitics, as in the sign-off command's sessions. The
+# route session extracts nothing, since it writes the routed database that
+# the level keeps.
 if { $step ne "route" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -68,6 +111,16 @@ if { $step ne "route" } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+# Constraints against the built tree, with scan enable and test mode free
+# as in the repair after the tree, except in the shift session
+foreach sdc $::env(PLR_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+if { $step ne "shift" } {
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 proc eco_report { when } {
