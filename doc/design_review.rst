@@ -353,8 +353,9 @@ placement or routing exists yet.
        the bound of 7; one that keeps the bound halves the request rate.
      - the sign-off command's ``slack`` check at the top, and flat timing
        (``make flat-timing``)
-     - open: setup -251.5 ps at the top and -277.0 ps in flat timing, in the
-       third closure pass; listed in ``signoff/pending``
+     - open: setup -336.4 ps at the top and -360.7 ps in flat timing, in the
+       fifth closure pass (-251.5 and -277.0 ps in the third); listed in
+       ``signoff/pending``
    * - S9
      - The fabric arbiter's request register took ``fab_req_ready`` as its
        load condition, and the same signal, through the round-robin grant,

@@ -186,9 +186,10 @@ gates on one tree and delayed the register tree to meet them, and the top's
 registers came out far from the slices'. The rebuilt top has the trunk and,
 since the second closure pass, a balance of the trees below it (run records
 Top closure on the clock trunk and Second closure pass). The final run's
-figures below come from ``make clock-report`` on the databases of the third
-closure pass, with the flow's extraction for the top; TT and ``clk_axi`` were
-not reported there.
+figures below are those of the top of the fifth closure pass: the means at
+the top's registers and at ``clk_axi`` and the port register skew from its
+sign-off run, the slices' means and the spread from ``make clock-report``
+on the same databases, both with the sign-off command's extraction.
 
 .. list-table:: Clock insertion delay at the registers
    :header-rows: 1
@@ -199,23 +200,23 @@ not reported there.
      - final run
    * - mean ``clk`` arrival at the top's own registers, SS / TT / FF
      - 979.2 / 746.9 / 614.4 ps
-     - 881.8 / not reported / 595.2 ps
+     - 915.9 / 730.0 / 621.0 ps
    * - mean ``clk`` arrival at each slice's registers in place, SS / FF
      - 779.6 to 807.9 / 489.3 to 530.3 ps
-     - 897.8 to 953.7 / 603.3 to 649.3 ps
+     - 896.3 to 969.5 / 601.7 to 665.6 ps
    * - spread of the top's own registers at SS
      - 782.0 ps
-     - 142.7 ps
+     - 238.3 ps
    * - mean ``clk_axi`` arrival at its registers, SS / TT / FF
      - 1,645.7 / 1,243.3 / 1,010.4 ps
-     - not reported
+     - 898.4 / 717.5 / 611.9 ps
    * - worst port register against the ``clk`` mean at SS, allowed 46.9 ps
      - 98.9 ps (276 of 357 port registers over)
-     - 59.0 ps (242 of 360 port registers over, sign-off command; 44.8 ps
-       and within the limit in the second closure pass)
+     - 30.9 ps (none of 326 port registers over; 59.0 ps in the third
+       closure pass)
    * - ``clk`` pin capacitance in the Liberty view, SS
      - 8.76 fF
-     - 6.99 fF
+     - 5.64 fF
 
 In the first pass column, the means at the top's registers and at ``clk_axi``
 are the sign-off command's, and the slices' means and the spread come from
@@ -661,16 +662,18 @@ What was not checked
 
 These items are open for the chip. Each miss stands with its figure and
 cause in ``signoff/pending``; the figures below are from the build of
-commit b6b2315 from a clean checkout (run record Fourth closure pass).
+commit b6b2315 from a clean checkout (run record Fourth closure pass), and
+for the top from that build with the ECO rounds of commit aed712c (run
+record Fifth closure pass).
 
 * Neither level is signed off. The slice says SIGNOFF OPEN with only slack
   open: setup -9.8 ps at four endpoints, on ``ireq_ready`` into the index
-  request logic; its hold is met. The top misses setup by 334.8 ps on the
-  index request loop, input ports by up to 71.9 ps at SS (``fab_rsp_data``,
-  the feedthrough and raster readies, and ``fab_req_ready`` by 38.6 ps),
-  hold by up to 24.1 ps at FF and 48.7 ps in shift mode, the slew limit on
-  47 pins and the clock slew limit on 27 pins; its port register skew
-  passes.
+  request logic; its hold is met. The top misses setup by 336.4 ps on the
+  index request loop and input ports by up to 63.3 ps at SS (the
+  feedthrough and raster readies, ``ft_in_valid``, ``fab_req_ready`` by
+  31.6 ps), hold by 24.1 ps at FF (into the dispatch slots) and 45.4 ps in
+  shift mode (``axi_wdata`` into the AXI registers), and the slew limit on
+  6 pins; its clock slew and port register skew pass.
 * The index request loop runs from a slice's ``ireq_valid`` through the top's
   request crossbar and back to the request logic of every slice in one
   cycle, and flat timing misses it by up to 359.9 ps. The run record derives
@@ -681,11 +684,12 @@ commit b6b2315 from a clean checkout (run record Fourth closure pass).
   in 5 hours 58 minutes and ended with SIGNOFF ALL FAIL (both levels OPEN,
   flat timing failing); its hand-off view set had no sign-off report, since
   the target then wrote it before signing off.
-* Flat timing across both levels misses setup by 359.9 ps at SS and hold by
-  24.4 ps at FF, and the slice's port budgets miss 39 items in their four
-  placed contexts (``make flat-timing``, ``make port-budgets``, clean build).
-* At SS the top's registers have a mean clock arrival of 921.6 ps against
-  the slices' 907.0 to 976.9 ps and spread over 229.8 ps, and the record
+* Flat timing across both levels misses setup by 360.7 ps at SS and hold by
+  24.1 ps at FF and 31.5 ps in shift mode, and the slice's port budgets miss
+  40 items in their four placed contexts (``make flat-timing``,
+  ``make port-budgets``, on the top of the fifth closure pass).
+* At SS the top's registers have a mean clock arrival of 915.3 ps against
+  the slices' 896.3 to 969.5 ps and spread over 238.3 ps, and the record
   SRAMs are clocked up to 43.9 ps after their registers at FF.
 * The slice uses 52.25% of its core against the 52% of its outline.
 * Not covered by any run: the ports with the chip's own drivers and loads in

@@ -1139,48 +1139,49 @@ of its hops must close in one cycle.
      - hold SS
      - hold FF
    * - fill, edge register to centre station
-     - 401.9
-     - 174.7
-     - 78.2
+     - 342.6
+     - 170.5
+     - 88.6
    * - fill, centre station to slice input, slices 0 to 3
-     - -28.1, 186.0, 183.5, 2.1
-     - 305.1, 176.1, 153.5, 290.8
-     - 178.6, 75.6, 52.6, 154.9
+     - -34.5, 177.1, 190.5, -49.0
+     - 344.4, 180.2, 162.5, 350.4
+     - 183.1, 64.6, 61.8, 205.9
    * - index, request and grant loop into the SRAM address, slices 0 to 3
-     - -277.0, -163.7, -268.5, -277.0
-     - 53.2, 64.2, 59.4, 81.2
-     - 22.6, 45.5, 39.4, 49.7
+     - -360.7, -185.1, -286.1, -360.7
+     - 43.6, 79.6, 53.3, 81.0
+     - 22.1, 56.3, 36.8, 41.4
    * - index, SRAM read and compare
-     - -37.7
-     - 155.8
-     - 171.3
+     - 49.7
+     - 107.9
+     - 141.2
    * - index, result to return crossbar
-     - 22.5
-     - 15.9
-     - 11.5
+     - 49.7
+     - 38.9
+     - 6.7
    * - index, return crossbar to slice input, slices 0 to 3
-     - 245.3, 467.9, 449.8, 365.6
-     - 162.3, 80.7, 96.8, 101.0
-     - 76.4, 4.9, 27.0, 30.5
+     - 392.3, 484.1, 451.4, 315.1
+     - 159.4, 90.5, 116.9, 98.8
+     - 73.8, 7.4, 25.8, 27.6
    * - feedthrough, west port to slice 0
-     - -59.3
-     - 18.8
-     - 7.2
+     - -5.7
+     - 3.6
+     - -9.8
    * - feedthrough, slice to slice, three hops
-     - 141.7, 196.1, 239.7
-     - 22.7, 77.1, 120.3
-     - -8.1, 33.3, 67.9
+     - 153.2, 201.5, 251.6
+     - 34.2, 82.6, 132.3
+     - 3.9, 37.0, 90.2
    * - feedthrough, slice 3 to east port
-     - -111.7
-     - 63.2
-     - 11.1
+     - -65.5
+     - 35.9
+     - 7.3
 
-The table comes from ``make flat-timing`` on the databases of the third
-closure pass (run record Third closure pass), with the sign-off command's
-extraction for the slices and the flow's for the top; the first closure pass
-had the fill hop to slice 3 at -430.6 ps. The centre station sits in a
-placement region at the spine's centre, which brought the fill bus within
-28.1 ps at every slice. The index request loop misses at every slice: a
+The table comes from ``make flat-timing`` on the databases of the fifth
+closure pass (run record Fifth closure pass: the top of its run of record,
+the slice of the clean build of commit b6b2315), with the sign-off command's
+extraction at both levels; the first closure pass had the fill hop to slice
+3 at -430.6 ps, the third -28.1 ps to slice 0 with the flow's extraction for
+the top. The centre station sits in a placement region at the spine's
+centre; the fill hops to the end slices still miss by up to 49.0 ps. The index request loop misses at every slice: a
 slice's request crosses up to 372 µm of spine to the crossbar and the grant
 comes back to every slice that competed in the same cycle, 612 µm from
 slice 3 to slice 0 in all. The run record Third closure pass shows that this

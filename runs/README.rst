@@ -361,3 +361,36 @@ Records of the runs are beside this file.
      - 0
      - 22,725 cells at synthesis
      - closure_fourth_pass.rst
+   * - top, second ECO round with split leaf clock nets and a third with faster delay cells, on the clean build
+     - top
+     - b6b2315 (RTL), aed712c (flow)
+     - GDS of the assembled block, sign-off (SIGNOFF FAIL only on a stale pending row, 25 passed)
+     - -336.4
+     - -24,360
+     - -24.1 ps at FF, -45.4 ps in shift
+     - none reported
+     - 0
+     - 37,856 cells placed
+     - closure_fifth_pass.rst
+   * - top, third ECO round again with clock gates read as the sign-off command reads them
+     - top
+     - b6b2315 (RTL), 554ed71 (flow)
+     - GDS of the assembled block, recorded sign-off (SIGNOFF OPEN, 26 passed)
+     - -336.4
+     - -24,280
+     - -23.9 ps at FF (both modes), -17.2 ps at SS
+     - none reported
+     - 0
+     - 37,924 cells placed
+     - closure_fifth_pass.rst
+   * - flat timing of the block, fifth closure pass
+     - block
+     - the slice of b6b2315 and the top above
+     - flat timing, both modes, SS and FF
+     - -360.7
+     - -71,444
+     - -26.5 ps at FF, -26.7 ps in shift
+     -
+     -
+     - 194,436 cells
+     - closure_fifth_pass.rst

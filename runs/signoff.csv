@@ -19,16 +19,16 @@ plr_top,bench_cycles,4614
 plr_top,bench_peak_tri_per_cycle,4
 plr_top,bench_peak_window_end_ns,3316.88
 plr_top,bench_peak_window_start_ns,1441.88
-plr_top,cell_area_um2,5547.5
+plr_top,cell_area_um2,5625.42
 plr_top,core_area_um2,179563
 plr_top,die_area_um2,180690
 plr_top,excepted_endpoints,16
 plr_top,exceptions,8
-plr_top,hold_slack_ns,-0.048685
+plr_top,hold_slack_ns,-0.023901
 plr_top,max_delays_ns,0.9375
 plr_top,period_ns,0.9375
-plr_top,power_mw,426.446
-plr_top,setup_slack_ns,-0.334774
+plr_top,power_mw,426.519
+plr_top,setup_slack_ns,-0.336432
 plr_top,synth_cells,22725
 plr_top,timed_endpoints,35493
-plr_top,wire_length_um,826311
+plr_top,wire_length_um,828348

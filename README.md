@@ -6,33 +6,33 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The design is not signed off.** The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass). It rebuilt the slice byte for byte as the third closure pass had built it, and the slice again says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). The top, rebuilt with the new arbiter, says SIGNOFF OPEN with slack, clocks, electrical and levels open (25 checks passed; drc, lvs, routing, IR drop and equivalence pass). Port register skew now passes, but the new placement gave the index request loop -334.8 ps (-251.5 ps on the third pass's top), clock pin slew 233.1 ps at TT and 47 slew pins. The loop cannot close in one cycle with this RTL, which the run record Third closure pass derives. A second ECO round at the top (`make eco2-top`) was tried on the third pass's top and is not yet part of the flow. Every remaining miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.1 below.
+**The design is not signed off.** The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass): the slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). In the fifth closure pass the top of that build took two more ECO rounds after routing (commit 554ed71; run record Fifth closure pass): a second that splits long leaf clock nets, and a third that repairs hold with the clock gates read as the sign-off command reads them and makes hold delay cells on paths short of setup faster. The top now says SIGNOFF OPEN with 26 checks passed, clocks among them; slack, electrical and levels are open. Its remaining misses are the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints behind a clock buffer that the tree builder put 315 um from its driver, one scan input at -17.2 ps, and 6 slew pins. Every miss, with its figure and cause, stands in `signoff/pending`; the section Release 1.1 below lists those of the last release.
 
 ## Targets and results
 
-Each figure names the run that made it. "Clean slice sign-off" and "clean top sign-off" are the `signoff run signoff/NAME.toml --record` runs of `make signoff` from a clean checkout of commit b6b2315 (run record Fourth closure pass); the slice there is byte for byte the slice of the third closure pass. "Slice sign-off" and "top sign-off" are the third closure pass's runs on flow commit 9561dcb and RTL 1774f65 (run record Third closure pass); the top's figures from them describe the top before the fabric arbiter's change. The own checks (`make checks`, `make cell-classes`, `make scan-shift`) ran on the third pass's databases, with the sign-off command's extraction for the slice and the flow's for the top, except where a row says otherwise. Figures that rest on the typical-only SRAM views are estimates.
+Each figure names the run that made it. "Clean slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run of `make signoff` from a clean checkout of commit b6b2315 (run record Fourth closure pass); that slice is byte for byte the slice of the third closure pass. "Top sign-off" is the recorded run on the top of that build after the ECO rounds of commit 554ed71 (run record Fifth closure pass), and "own checks" are `make checks`, `make scan-shift-top` and `make bus-plan` on the same databases, with the sign-off command's extraction at both levels. "Slice sign-off" is the third closure pass's run on flow commit 9561dcb and RTL 1774f65 (run record Third closure pass). Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -9.8 ps (4 endpoints, the `ireq_ready` input; -15.0 ps in the second closure pass), hold met (+4.3 ps at FF) | clean slice sign-off, as the slice sign-off |
-| main clock, top | as above | clean build: setup -334.8 ps at SS (182 endpoints, the index request loop) and -53.5 ps at TT (the loop); input ports into the top's registers and slice pins miss by up to 71.9 ps at SS (`fab_rsp_data`); hold -7.6 ps at TT, -24.1 ps at FF and -48.7 ps in shift mode. Third pass: setup -251.5 ps at SS, -69.8 ps at TT (`fab_req_ready` into a clock gate enable, since cured, design review S9), hold -14.0 ps at FF and -28.3 ps in shift mode | clean top sign-off; top sign-off |
-| flat timing across both levels | met in both modes at SS and FF | clean build: setup -359.9 ps at func SS (the index request loop); hold -9.8 ps at SS, -24.4 ps at FF and -30.6 ps in shift mode; hold inside slice 2 -0.8 ps at FF; stage misses: fill centre station to slice 3 -96.8 ps and to slice 0 -32.4 ps, feedthrough west port to slice 0 -52.9 ps and slice 3 to east port -64.8 ps (third pass: -277.0 ps, hold -14.0 ps at FF) | `make flat-timing` in the clean run |
-| slice port budgets in four places | met | clean build: 39 budget items missed (38 on the third pass's top), for example `ireq_id[3]` at 1,063.4 ps against 750 ps at slice 0 and `irsp_retry` hold at -59.5 ps at slice 1 | `make port-budgets` in the clean run |
-| clocks | port register skew at most 46.9 ps, clock slew at most 60 ps at TT | slice passes; top, clean build: port register skew passes, clock pin slew 233.1 ps at TT on 27 pins (`u_irsp_xbar/g_slice[3].near_data[51]`); third pass: port skew 59.0 ps at SS, 17 clock pins at 93.4 ps | clean sign-off runs; top sign-off |
-| insertion delay | top registers balanced to the slices' registers | clean build, sign-off extraction: mean at SS of the top's registers 921.6 ps, slices 907.0 to 976.9 ps; the top's registers spread over 229.8 ps (142.7 ps on the third pass's top, flow extraction) | `make clock-report` in the clean run |
-| memory clock lead | each memory ahead of its registers | slice memories -16.6 to 66.2 ps at SS and -43.6 to 41.0 ps at FF, the record SRAMs being the late ones; in flat timing of the clean build -17.7 to 66.2 ps at SS and -43.9 to 41.0 ps at FF | `make clock-report` in the clean run |
+| main clock, top | as above | setup -336.4 ps at SS (152 endpoints, the index request loop) and -48.8 ps at TT (the loop); 16 input paths at SS miss by up to 63.4 ps (`ft_out_ready`, the raster readies, `fab_req_ready`, `fab_rsp_valid`); hold -17.2 ps at SS and -12.7 ps at TT (one scan input) and -23.9 ps at FF (40 endpoints into the dispatch slots), in both modes. Clean build before the fifth pass's ECO rounds: setup -334.8 ps, 44 input paths up to -71.9 ps, hold -24.1 ps at FF and -48.7 ps in shift mode | top sign-off; clean build: run record Fourth closure pass |
+| flat timing across both levels | met in both modes at SS and FF | setup -360.7 ps at func SS (the index request loop); hold -17.2 ps at SS, -26.5 ps at FF and -26.7 ps in shift mode; hold inside slice 2 -0.9 ps at FF; stage misses: fill centre station to slice 3 -49.0 ps and to slice 0 -34.5 ps, feedthrough west port to slice 0 -5.7 ps (hold -9.8 ps at FF) and slice 3 to east port -65.5 ps (clean build: -359.9 ps, hold -24.4 ps at FF and -30.6 ps in shift) | `make flat-timing`, own checks |
+| slice port budgets in four places | met | 41 budget items missed (39 on the clean build's top), for example `ireq_id[3]` at 1,064.1 ps against 750 ps at slice 0 and `irsp_retry` hold at -55.6 ps at slice 1 | `make port-budgets`, own checks |
+| clocks | port register skew at most 46.9 ps, clock slew at most 60 ps at TT | both pass at both levels: top port register skew 30.8 ps at SS, clock pin slew 53.2 ps at TT (233.1 ps on 27 pins on the clean build) | clean slice sign-off, top sign-off |
+| insertion delay | top registers balanced to the slices' registers | mean at SS of the top's registers 915.6 ps, slices 896.6 to 969.8 ps; the top's registers spread over 238.3 ps | `make clock-report`, own checks |
+| memory clock lead | each memory ahead of its registers | slice memories -16.6 to 66.2 ps at SS and -43.6 to 41.0 ps at FF, the record SRAMs being the late ones; in flat timing -16.6 to 66.2 ps at SS and -43.9 to 41.0 ps at FF | `make clock-report`, own checks |
 | peak throughput | 4 triangles a cycle | 4.0 | bench, slice sign-off |
 | fill latency | at most 5 cycles, equal for every slice | 2 cycles at every slice | latency bench, 24 seeds |
 | index round trip on a hit | at most 7 cycles | 4 to 7 cycles; a line fill waits at most 303 cycles, 51 in the directed run | latency bench and fill-wait run |
 | feedthrough latency | at most 7 cycles | 4 cycles | latency bench, 24 seeds |
 | slice outline | 3:2 at 52% utilization, die at most 25,118 um2 | die 193.68 x 129.60 um, 25,101 um2; 52.25% used | slice sign-off, `make utilization` |
-| cells | about 118,000 placed in the block | clean build: 193,891 (39,128 a slice, 37,379 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,725 at the top at synthesis | `make slvt-share` in the clean run, clean sign-off runs |
-| SLVT share | at most 35% | clean build: slice 4.66%, top 17.42%, block 7.12% | `make slvt-share` in the clean run |
-| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | clean build: slice 0.37% VDD, 0.36% VSS; top 2.09% VDD, 2.38% VSS; sums 2.45% and 2.73% | clean sign-off runs, `make ir-sum` in the clean run |
-| routing | DRC and LVS clean, no overflow | routing, drc and lvs pass at both levels in the clean build (the top's drc on the assembled block's GDS, 366 of 1,826 windows) and in the third pass | clean sign-off runs |
-| equivalence | netlists equal to the RTL | equiv and rtl pass at both levels in the clean build | clean sign-off runs |
-| scan | full scan, 8 chains a slice, 8 at the top | every chain shifts: slice 907 or 908 flops, top 4,383 to 4,388 through slices 0 to 3 and then the top's own flops | `make scan-shift` |
-| power | reported | 426.4 mW for the block: 89.5 mW a slice and 68.3 mW at the top (workload, typical corner) | both sign-off runs (estimate) |
+| cells | about 118,000 placed in the block | 194,436 (39,128 a slice, 37,924 at the top), fillers, taps and decaps left out; 32,133 a slice and 22,725 at the top at synthesis | `make slvt-share`, own checks; sign-off runs |
+| SLVT share | at most 35% | slice 4.66%, top 17.86%, block 7.24% | `make slvt-share`, own checks |
+| static IR drop | at most 3% per rail (0.5% slice, 2.5% top) | slice 0.37% VDD, 0.36% VSS; top 2.09% VDD, 2.38% VSS; sums 2.45% and 2.73% | clean slice sign-off, top sign-off, `make ir-sum` |
+| routing | DRC and LVS clean, no overflow | routing, drc and lvs pass at both levels (the top's drc on the assembled block's GDS) | clean slice sign-off, top sign-off |
+| equivalence | netlists equal to the RTL | equiv and rtl pass at both levels | clean slice sign-off, top sign-off |
+| scan | full scan, 8 chains a slice, 8 at the top | every chain shifts: slice 907 or 908 flops, top 4,389 to 4,394 through slices 0 to 3 and then the top's own flops | `make scan-shift` (the slice's in the clean build, the top's in the own checks) |
+| power | reported | 426.5 mW for the block: 89.5 mW a slice and about 68 mW at the top (workload, typical corner) | clean slice sign-off, top sign-off (estimate) |
 | coverage | 90% of lines and branches | 100% of lines and 99.7% of branches | slice sign-off |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow and the sign-off routing check | both sign-off runs |
 
@@ -45,7 +45,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make ci` | the landing checks |
 | `make model` | the Murphi models of the vertex cache (needs the Debian package `rumur`) |
 | `make place-slice`, `make place-top` | synthesis, scan, floorplan, power grid and global placement of each level |
-| `make final-slice`, `make final-top` | clock tree, routing, the ECO stage, fill and GDS; the top's GDS is the assembled block |
+| `make final-slice`, `make final-top` | clock tree, routing, the ECO stage (three rounds at the top: `eco-top`, `eco2-top`, `eco3-top`), fill and GDS; the top's GDS is the assembled block |
 | `make gds-slice`, `make gds-top` | the GDS with the wire ends that the DEF reader drops put back (`scripts/gds_stubs.py`) |
 | `make handoff` (also `make`) | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make signoff` | every level to GDS, then `signoff` at each level with `--record`, the simulations and the project's own checks; it ends with `SIGNOFF ALL PASS` only when all pass |
@@ -55,7 +55,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make -C tests/latency` | the fill, index and feedthrough latencies over 24 seeds, the fill-wait run, and the four-state reset simulation in Icarus |
 | `make pictures` | the layout pictures in `doc/images` |
 
-On this machine, in the fourth closure pass, `make NUM_CORES=12 SIGNOFF_JOBS=8 signoff` from a clean checkout took 1 hour 30 minutes for the slice from an empty `build/` to its views, of which 40 minutes were routing and 32 the ECO. The top then took 3 hours 22 minutes to its views: 16 minutes to placement, 10 for the tree and its balance, 51 for routing, and the ECO's routing twice, 74 and 35 minutes, since the first stopped on a pin without access point. So 4 hours 51 minutes passed from the empty folder to the hand-off views, while other runs shared the machine. The slice's sign-off run then took about 12 minutes on 8 jobs (run record Fourth closure pass). In the third closure pass the slice's sign-off run took about 20 minutes on 5 jobs and the top's about 45 on 7, most of it in its drc and mutant checks. A full `make signoff` therefore takes about six hours on this machine.
+On this machine, in the fourth closure pass, `make NUM_CORES=12 SIGNOFF_JOBS=8 signoff` from a clean checkout took 1 hour 30 minutes for the slice from an empty `build/` to its views, of which 40 minutes were routing and 32 the ECO. The top then took 3 hours 22 minutes to its views: 16 minutes to placement, 10 for the tree and its balance, 51 for routing, and the ECO's routing twice, 74 and 35 minutes, since the first stopped on a pin without access point. So 4 hours 51 minutes passed from the empty folder to the hand-off views, while other runs shared the machine. The fifth closure pass added the top's second and third ECO rounds: on that build they took 1 hour 14 minutes (69 of them routing, with two attempts lost to a pin without access point) and 34 to 44 minutes, so the top now takes about 5 hours to its views. The slice's sign-off run then took about 12 minutes on 8 jobs (run record Fourth closure pass). In the third closure pass the slice's sign-off run took about 20 minutes on 5 jobs and the top's about 45 on 7, most of it in its drc and mutant checks. A full `make signoff` therefore takes about seven and a half hours on this machine.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module and, for `make model`, rumur. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed.
 
