@@ -38,7 +38,7 @@ Each figure names the run that made it. "Clean slice sign-off" is the `signoff r
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the slice's unit testbenches, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 426b586 passed it in 22 minutes on 6 jobs (`CI_JOBS=6`), with 11 steps passed, while a sign-off run of the top shared the machine.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the slice's unit testbenches, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 9e39c03 passed it in 24 minutes on 6 jobs (`CI_JOBS=6`), with 11 steps passed and an empty HOME, while two sign-off runs shared the machine.
 
 | command | what it does |
 |---|---|
