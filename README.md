@@ -6,7 +6,7 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The design is not signed off.** The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass): the slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). In the fifth closure pass the top of that build took two more ECO rounds after routing (commit 554ed71; run record Fifth closure pass): a second that splits long leaf clock nets, and a third that repairs hold with the clock gates read as the sign-off command reads them and makes hold delay cells on paths short of setup faster. The top now says SIGNOFF OPEN with 26 checks passed, clocks among them; slack, electrical and levels are open. Its remaining misses are the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints behind a clock buffer that the tree builder put 315 um from its driver, one scan input at -17.2 ps, and 6 slew pins. Every miss, with its figure and cause, stands in `signoff/pending`; the section Release 1.1 below lists those of the last release.
+**The design is not signed off.** The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass): the slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). In the fifth closure pass the top of that build took two more ECO rounds after routing (commit 554ed71; run record Fifth closure pass): a second that splits long leaf clock nets, and a third that repairs hold with the clock gates read as the sign-off command reads them and makes hold delay cells on paths short of setup faster. The top now says SIGNOFF OPEN with 26 checks passed, clocks among them; slack, electrical and levels are open. Its remaining misses are the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints behind a clock buffer that the tree builder put 315 um from its driver, one scan input at -17.2 ps, and 6 slew pins. Every miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.2 below.
 
 ## Targets and results
 
@@ -58,6 +58,19 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 On this machine, in the fourth closure pass, `make NUM_CORES=12 SIGNOFF_JOBS=8 signoff` from a clean checkout took 1 hour 30 minutes for the slice from an empty `build/` to its views, of which 40 minutes were routing and 32 the ECO. The top then took 3 hours 22 minutes to its views: 16 minutes to placement, 10 for the tree and its balance, 51 for routing, and the ECO's routing twice, 74 and 35 minutes, since the first stopped on a pin without access point. So 4 hours 51 minutes passed from the empty folder to the hand-off views, while other runs shared the machine. The fifth closure pass added the top's second and third ECO rounds: on that build they took 1 hour 14 minutes (69 of them routing, with two attempts lost to a pin without access point) and 34 to 44 minutes, so the top now takes about 5 hours to its views. The slice's sign-off run then took about 12 minutes on 8 jobs (run record Fourth closure pass). In the third closure pass the slice's sign-off run took about 20 minutes on 5 jobs and the top's about 45 on 7, most of it in its drc and mutant checks. A full `make signoff` therefore takes about seven and a half hours on this machine.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module and, for `make model`, rumur. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed.
+
+## Release 1.2
+
+Release 1.2 is the commit that brings in this section. It rests on the databases of the fifth closure pass (run record Fifth closure pass): the slice of `make signoff` from a clean checkout of commit b6b2315 (run record Fourth closure pass), unchanged, and the top of that build after the ECO rounds of commit 554ed71, which were run in that build's folder by the Makefile's own stage commands, not by one `make signoff` from a clean checkout. `signoff run signoff/NAME.toml --release` ran at both levels on these databases: the slice says SIGNOFF FAIL with slack failed (28 passed), and the top says SIGNOFF FAIL with slack, electrical and levels failed (27 passed, the record check among them). The release runs read commit 9e39c03, from which the release commit differs only in this README. **Neither level is signed off**; the release goes out from the best routed databases, with these misses:
+
+- Slice setup: -9.8 ps at 4 endpoints (`ireq_ready` into the index request logic, an input path under its 640 ps budget), as in Release 1.1.
+- Top setup: -336.4 ps at 152 endpoints on the index request loop, which no placement closes with this RTL (run record Third closure pass, The index request loop), and 16 input paths at SS by up to 63.4 ps (`ft_out_ready`, the raster readies, `fab_req_ready`, `fab_rsp_valid`), which run from a port to a slice pin or register on the far side of the spine.
+- Top hold: -23.9 ps at FF on 40 endpoints into the dispatch slots, whose clock comes through a copy of a region buffer that the tree builder placed 315 um from its driver; -17.2 ps at SS and -12.7 ps at TT on one scan input.
+- Top slew: 6 pins over 320 ps at SS, worst that same buffer's input at 674.1 ps.
+- Own checks: flat timing (setup -360.7 ps, hold -26.5 ps at FF), 41 port budget items, the clock report (the record SRAMs up to 43.9 ps late at FF; the top's registers spread over 238.3 ps) and slice utilization at 52.25% against 52%.
+- Surviving mutants: as listed under Release 1.1.
+
+`make handoff`'s view set for this release was written in the same build's folder by the Makefile's copy commands (for each level its GDS, where the top's is the assembled block, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of both modes and its sign-off report, with `runs/signoff.csv` and the bus plan tables). `signoff/pending` lists every miss with its figure and cause.
 
 ## Release 1.1
 
