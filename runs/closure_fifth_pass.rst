@@ -446,3 +446,14 @@ second, of the slice, whose ECO ran before the change):
 The fourth pass's record lists the rest. The slice's utilization and its
 -9.8 ps, the port budgets and the memory clock lead also wait for that
 build.
+
+Release runs
+------------
+
+With the build's folder at commit 9e39c03, ``signoff run signoff/NAME.toml
+--release`` ran at both levels into their own folders from 22:15, side by
+side with CI (slice on 4 jobs, top on 5): the slice says SIGNOFF FAIL with
+slack failed (28 passed), the top SIGNOFF FAIL with slack, electrical and
+levels failed (27 passed). The hand-off view set was written again by the
+Makefile's copy commands after the run of record. These are Release 1.2
+(README).
