@@ -114,9 +114,14 @@ FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_final.
 # A register or clock gate farther than PLR_ECO_CLOCK_REACH um from its
 # clock driver gets a leaf buffer of its own in the ECO (flow/eco.tcl).
 PLR_ECO_CLOCK_REACH = 75
+PLR_ECO_DELAY_SETUP = 40
+PLR_ECO_DELAY_HOLD = 10
 eco_step = $(1) PLR_ECO_DIR=$(abspath $(2))/eco PLR_ECO_STEP=$(3) PLR_ECO_CLOCK_REACH=$(PLR_ECO_CLOCK_REACH) $(4) \
   RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(3) run
-eco_steps = $(call eco_step,$(1),$(2),setup,) && $(call eco_step,$(1),$(2),hold,CORNERS=ss) && \
+# Between setup and hold, hold delay cells on paths short of setup are made
+# faster where hold allows (step delays, below)
+eco_delays_step = $(call eco_step,$(1),$(2),delays,PLR_ECO_DELAY_SETUP=$(PLR_ECO_DELAY_SETUP) PLR_ECO_DELAY_HOLD=$(PLR_ECO_DELAY_HOLD))
+eco_steps = $(call eco_step,$(1),$(2),setup,) && $(call eco_delays_step,$(1),$(2)) && $(call eco_step,$(1),$(2),hold,CORNERS=ss) && \
   $(call eco_step,$(1),$(2),shift,PLR_SDC=$(abspath $(3))) && $(call eco_step,$(1),$(2),last,CORNERS=ff)
 # The route session runs again, at most four times, while the detailed
 # router stops on pins without access points (DRT-1231); each run frees the
@@ -251,14 +256,15 @@ eco2_steps = $(call eco_step,$(1),$(2),setup,PLR_ECO_CLOCK_REACH=1000000) && \
   $(1) PLR_ECO_DIR=$(abspath $(2))/eco CORNERS=ss RUN_SCRIPT=$(CURDIR)/flow/eco_balance.tcl \
     RUN_LOG_NAME_STEM=5_4_eco_balance run && \
   $(call eco_hold_steps,$(1),$(2),$(3))
-# The third round also makes hold delay cells on paths with less than
-# PLR_ECO_DELAY_SETUP ps of setup slack faster, where every path through
-# them keeps PLR_ECO_DELAY_HOLD ps of hold slack, the flow's margin after
-# the tree (flow/eco.tcl, step delays)
-PLR_ECO_DELAY_SETUP = 40
-PLR_ECO_DELAY_HOLD = 10
+# The first and third rounds also make hold delay cells on paths with less
+# than PLR_ECO_DELAY_SETUP ps of setup slack faster, where every path
+# through them keeps PLR_ECO_DELAY_HOLD ps of hold slack, the flow's margin
+# after the tree (flow/eco.tcl, step delays). On the slice of the fourth
+# closure pass, fill_valid reached its clock gate's enable through an
+# HB4xp67 and missed setup by 9.0 ps at sign-off; that round had no such
+# step (run record Fifth closure pass).
 eco3_steps = $(call eco_step,$(1),$(2),setup,PLR_ECO_CLOCK_REACH=1000000) && \
-  $(call eco_step,$(1),$(2),delays,PLR_ECO_DELAY_SETUP=$(PLR_ECO_DELAY_SETUP) PLR_ECO_DELAY_HOLD=$(PLR_ECO_DELAY_HOLD)) && $(call eco_hold_steps,$(1),$(2),$(3))
+  $(call eco_delays_step,$(1),$(2)) && $(call eco_hold_steps,$(1),$(2),$(3))
 # A later round starts from the routed level of the one before ($(1) the
 # round's folder, $(2) the routed level that it copies, $(3) its steps,
 # $(4) its ORFS command)

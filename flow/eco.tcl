@@ -354,8 +354,20 @@ proc eco_replay { eco_block } {
       incr added
     } else {
       if { [[$copy getMaster] getName] ne [$master getName] } {
+        # A threshold twin has the same layout, and its wires stay; a cell
+        # sized to another drive strength has other pin shapes, so its nets
+        # are routed again
+        set same_layout [expr { [regsub {_ASAP7_75t_(L|SL|R)$} [[$copy getMaster] getName] {}]
+                                eq [regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {}] }]
         $copy swapMaster $master
         incr swapped
+        if { !$same_layout } {
+          foreach iterm [$copy getITerms] {
+            if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+              dict set touched [[$iterm getNet] getName] 1
+            }
+          }
+        }
       }
       if { [$copy getLocation] ne [$inst getLocation] || [$copy getOrient] ne [$inst getOrient] } {
         $copy setOrient [$inst getOrient]
@@ -582,6 +594,16 @@ if { $step eq "route" } {
   # 255 slew misses that the routed wires have. Repair therefore reads the
   # routed parasitics, with the buffers below BUFx6f barred, the smallest
   # that the flow's own repair put on the top's long wires.
+  #
+  # Where the threshold swaps leave a path short of PLR_ECO_SETUP_MARGIN,
+  # its cells are sized up and their inputs swapped, with no new cell. On
+  # the slice of the fourth closure pass, every cell on the worst path
+  # (ireq_ready into u_index_req.pick_slot[0], ten gates) was SLVT after the
+  # swaps, and the sign-off command read it at -9.8 ps (run record Fifth
+  # closure pass).
+  repair_timing -setup -setup_margin $::env(PLR_ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+  eco_report "after setup sizing"
   set small_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_* */BUFx4f_ASAP7_75t_* */BUFx5_ASAP7_75t_*}]
   set_dont_use $small_buffers
   repair_design_helper
