@@ -88,7 +88,104 @@ foreach slice $slices x $pin_x branch [list $west_net $west_net $east_net $east_
   lappend feeds $feed
 }
 
-# Top registers and clock gates by nearest slice pin. Each group gets a
+# Region of a point: the index of the nearest slice pin in x
+set ::pin_x $pin_x
+proc trunk_region { x } {
+  set best 0
+  foreach px $::pin_x index {0 1 2 3} {
+    if { abs($px - $x) < abs([lindex $::pin_x $best] - $x) } {
+      set best $index
+    }
+  }
+  return $best
+}
+
+# A clock gate whose registers lie in more than one region gets a copy for
+# each further region, with the same enable and test enable, that clocks
+# that region's registers from beside them; the region with the most keeps
+# the gate itself. Every gate so split stands at the centre of its own
+# registers, and each gate joins the region of its registers below. On the
+# fifth closure pass the two dispatch slot gates, at x = 200 um beside
+# slice 0, clocked 204 registers each from x = 17 to 493 um. They joined
+# region 0 by their own place, the tree builder cloned them and their
+# region's last trunk buffer to x = 469 um, 315 um from that buffer's
+# driver, and that pin read 674.1 ps of slew at SS in sign-off, while hold
+# into the slots missed by 23.9 ps at FF (run record Fifth closure pass).
+set ::gate_region [dict create]
+set split_gates 0
+set gate_copies 0
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  set parts [dict create]
+  foreach load [$gated getITerms] {
+    if { [$load isInputSignal] } {
+      lassign [pin_centre $load] x y
+      dict lappend parts [trunk_region $x] $load
+    }
+  }
+  if { [dict size $parts] == 0 } {
+    continue
+  }
+  set keep ""
+  dict for {region loads} $parts {
+    if { $keep eq "" || [llength $loads] > [llength [dict get $parts $keep]] } {
+      set keep $region
+    }
+  }
+  dict set ::gate_region [$inst getName] $keep
+  if { [dict size $parts] == 1 } {
+    continue
+  }
+  incr split_gates
+  set placed {}
+  dict for {region loads} $parts {
+    if { $region == $keep } {
+      lappend placed $inst $loads
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_region$region"]
+    set copy_net [odb::dbNet_create $block "[$gated getName]_region$region"]
+    $copy_net setSigType CLOCK
+    foreach input [$inst getITerms] {
+      set name [[$input getMTerm] getName]
+      if { $name ne "GCLK" && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial] } {
+        [$copy findITerm $name] connect [$input getNet]
+      }
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $loads {
+      $load disconnect
+      $load connect $copy_net
+    }
+    lappend sinks [$copy findITerm CLK]
+    dict set ::gate_region [$copy getName] $region
+    lappend placed $copy $loads
+    incr gate_copies
+    puts "clock_trunk: [$copy getName] clocks [llength $loads] of [$inst getName]'s registers in region $region"
+  }
+  foreach {gate loads} $placed {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [pin_centre $load] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    $gate setLocation [expr { int($sum_x / [llength $loads]) }] [expr { int($sum_y / [llength $loads]) }]
+    $gate setPlacementStatus PLACED
+  }
+  puts "clock_trunk: [$inst getName] keeps [llength [dict get $parts $keep]] registers in region $keep"
+}
+puts "clock_trunk: $split_gates clock gates split across regions, $gate_copies copies added"
+
+# Top registers by nearest slice pin, clock gates by their registers' region. Each group gets a
 # feed buffer at its centroid, and below it a root for the free registers
 # and one for the clock gates, each behind its own number of buffer
 # stages. The slice's tree, delay buffers and all, is deeper than the trees
@@ -97,13 +194,12 @@ foreach slice $slices x $pin_x branch [list $west_net $west_net $east_net $east_
 # Clocks).
 foreach iterm $sinks {
   lassign [pin_centre $iterm] x y
-  set best 0
-  foreach px $pin_x index {0 1 2 3} {
-    if { abs($px - $x) < abs([lindex $pin_x $best] - $x) } {
-      set best $index
-    }
-  }
   set kind [expr { [string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers" }]
+  if { $kind eq "gates" && [dict exists $::gate_region [[$iterm getInst] getName]] } {
+    set best [dict get $::gate_region [[$iterm getInst] getName]]
+  } else {
+    set best [trunk_region $x]
+  }
   dict lappend groups $best $kind $iterm
 }
 set clock_nets {}
@@ -162,6 +258,27 @@ global_connect
 foreach inst $::trunk_buffers {
   $inst setDoNotTouch 1
 }
+
+# The tree builder clones a clock gate, or any driver of a net that it is
+# given, that is not fixed, once for each group of its loads that lies a
+# long wire from the rest, and moves each copy to its group. On the fifth
+# closure pass it so copied a region's last trunk buffer to the dispatch
+# slots' gate copies at x = 469 um, 315 um from that buffer's driver, where
+# no tree and no repair reached the wire. The trunk buffers and the clock
+# gates are therefore legalized where this script put them and held fixed
+# while the builder runs; cts_finish.tcl releases them.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set ::trunk_fixed {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED"
+       && ([lsearch -exact $::trunk_buffers $inst] >= 0 || [string match ICG* [[$inst getMaster] getName]]) } {
+    $inst setPlacementStatus FIRM
+    lappend ::trunk_fixed $inst
+  }
+}
+puts "clock_trunk: [llength $::trunk_fixed] trunk buffers and clock gates held in place for the tree builder"
 
 # The tree builder splits -clk_nets at spaces and takes each name as it is.
 # Its repair of long clock wires is left out, since it would buffer the

@@ -7,5 +7,8 @@
 # 189.8 ps of slew at TT and about 100 ps early (run record Top closure on
 # the clock trunk). Marking the gates as not to be touched instead stopped
 # repair on RSZ-3006, since it could not buffer their enable nets.
+foreach inst $::trunk_fixed {
+  $inst setPlacementStatus PLACED
+}
 source $::env(PLR_FLOW)/plr_top/clock_balance.tcl
 source $::env(PLR_FLOW)/cts_finish.tcl
