@@ -596,13 +596,15 @@ if { $step eq "route" } {
   # that the flow's own repair put on the top's long wires.
   #
   # Where the threshold swaps leave a path short of PLR_ECO_SETUP_MARGIN,
-  # its cells are sized up and their inputs swapped, with no new cell. On
+  # its cells are sized up, with no new cell. Input pin swaps are left out:
+  # on the routed slice the first one crashed the session (signal 11 in the
+  # global router's addDirtyNet, called from the pin's disconnect). On
   # the slice of the fourth closure pass, every cell on the worst path
   # (ireq_ready into u_index_req.pick_slot[0], ten gates) was SLVT after the
   # swaps, and the sign-off command read it at -9.8 ps (run record Fifth
   # closure pass).
-  repair_timing -setup -setup_margin $::env(PLR_ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $::env(PLR_ECO_SETUP_MARGIN) -sequence "sizeup" \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   eco_report "after setup sizing"
   set small_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_* */BUFx4f_ASAP7_75t_* */BUFx5_ASAP7_75t_*}]
   set_dont_use $small_buffers
