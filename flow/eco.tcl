@@ -211,6 +211,133 @@ proc eco_vt_round { } {
   }
   return $swapped
 }
+# Setup by drive strength where the threshold swaps are not enough. On the
+# slice of the fourth closure pass every cell on the worst path (ireq_ready
+# into u_index_req.pick_slot[0], ten gates) was SLVT after the swaps, and
+# the sign-off command read it at -9.8 ps (run record Fifth closure pass).
+# Each cell on a path with less than PLR_ECO_SETUP_MARGIN of slack tries the
+# other drive strengths of its function and threshold, from the smallest
+# up, and keeps the first that gains the endpoint at least 0.5 ps, leaves
+# each pin that drives it no worse than before or than the endpoint, and
+# keeps its output's hold slack at PLR_ECO_HOLD_MARGIN or what it was. No
+# cell is added. The resizer's own setup repair is not used here: on the
+# routed slice its first size change (and, before that, its first input pin
+# swap) crashed the session with signal 11 in the global router's
+# addDirtyNet, which this session never initialises.
+proc eco_size_masters { } {
+  set family [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if { ![regexp {^(.+)x([0-9p]+f?)_ASAP7_75t_(L|SL|R)$} $name -> base drive vt] } {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $name] } {
+          set barred 1
+        }
+      }
+      if { !$barred && [regexp {^(AND|AO|AOI|NAND|NOR|OR|OA|OAI|INV|BUF|XOR|XNOR|MAJ|A2O1A1|O2A1O1)} $base] } {
+        dict lappend family $base,$vt $master
+      }
+    }
+  }
+  return $family
+}
+
+proc eco_pin_slack { pin kind } {
+  set slack [get_property $pin $kind]
+  if { $slack eq "" || $slack eq "INF" } {
+    return 1e30
+  }
+  return $slack
+}
+
+proc eco_size_rounds { } {
+  set family [eco_size_masters]
+  set margin $::env(PLR_ECO_SETUP_MARGIN)
+  set hold_margin $::env(PLR_ECO_HOLD_MARGIN)
+  set tried [dict create]
+  set sized 0
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set round_sized 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max $margin] {
+      set endpoint [[$path_end path] pin]
+      foreach pin [[$path_end path] pins] {
+        set sta_inst [$pin instance]
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if { $inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $tried [$inst getName]]
+             || ![$pin is_driver] || [regexp {^(clkbuf|clkload|delaybuf|sram_clkbuf|clk_)} [$inst getName]] } {
+          continue
+        }
+        dict set tried [$inst getName] 1
+        set original [$inst getMaster]
+        if { ![regexp {^(.+)x([0-9p]+f?)_ASAP7_75t_(L|SL|R)$} [$original getName] -> base drive vt]
+             || ![dict exists $family $base,$vt] } {
+          continue
+        }
+        set candidates {}
+        foreach master [dict get $family $base,$vt] {
+          if { $master ne $original && [$master getWidth] >= [$original getWidth]
+               && [llength [$master getMTerms]] == [llength [$original getMTerms]] } {
+            lappend candidates [list [$master getWidth] $master]
+          }
+        }
+        if { ![llength $candidates] } {
+          continue
+        }
+        set drivers {}
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+            foreach other [[$iterm getNet] getITerms] {
+              if { [$other isOutputSignal] } {
+                lappend drivers [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+              }
+            }
+          }
+        }
+        set output $pin
+        set before [eco_pin_slack $endpoint slack_max]
+        set before_hold [eco_pin_slack $output slack_min]
+        set before_drivers [lmap driver $drivers { eco_pin_slack $driver slack_max }]
+        set taken ""
+        foreach entry [lsort -integer -index 0 $candidates] {
+          set master [lindex $entry 1]
+          $inst swapMaster $master
+          set after [eco_pin_slack $endpoint slack_max]
+          set ok [expr { $after >= $before + 0.5 }]
+          foreach driver $drivers old $before_drivers {
+            if { [eco_pin_slack $driver slack_max] < min($old, $after) } {
+              set ok 0
+            }
+          }
+          if { [eco_pin_slack $output slack_min] < min($before_hold, $hold_margin) } {
+            set ok 0
+          }
+          if { $ok } {
+            set taken $master
+            break
+          }
+        }
+        if { $taken eq "" } {
+          $inst swapMaster $original
+          continue
+        }
+        incr round_sized
+        puts [format "eco: %s %s to %s: endpoint %s %.1f to %.1f ps" [$inst getName] [$original getName] \
+          [$taken getName] [get_full_name $endpoint] $before [eco_pin_slack $endpoint slack_max]]
+      }
+    }
+    incr sized $round_sized
+    puts "eco: sizing round $round sized $round_sized cells"
+    if { $round_sized == 0 } {
+      break
+    }
+  }
+  puts "eco: $sized cells sized up for setup"
+}
+
 # Clock nets that reach far from their driver. At the top the tree builder
 # clustered slice 3's return registers beside its pins with registers of
 # the same clock gate beside the index banks, 200 um away, and 37 clock pins
@@ -595,16 +722,7 @@ if { $step eq "route" } {
   # routed parasitics, with the buffers below BUFx6f barred, the smallest
   # that the flow's own repair put on the top's long wires.
   #
-  # Where the threshold swaps leave a path short of PLR_ECO_SETUP_MARGIN,
-  # its cells are sized up, with no new cell. Input pin swaps are left out:
-  # on the routed slice the first one crashed the session (signal 11 in the
-  # global router's addDirtyNet, called from the pin's disconnect). On
-  # the slice of the fourth closure pass, every cell on the worst path
-  # (ireq_ready into u_index_req.pick_slot[0], ten gates) was SLVT after the
-  # swaps, and the sign-off command read it at -9.8 ps (run record Fifth
-  # closure pass).
-  repair_timing -setup -setup_margin $::env(PLR_ECO_SETUP_MARGIN) -sequence "sizeup" \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+  eco_size_rounds
   eco_report "after setup sizing"
   set small_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_* */BUFx4f_ASAP7_75t_* */BUFx5_ASAP7_75t_*}]
   set_dont_use $small_buffers
