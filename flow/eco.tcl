@@ -216,14 +216,18 @@ proc eco_vt_round { } {
 # into u_index_req.pick_slot[0], ten gates) was SLVT after the swaps, and
 # the sign-off command read it at -9.8 ps (run record Fifth closure pass).
 # Each cell on a path with less than PLR_ECO_SETUP_MARGIN of slack tries the
-# other drive strengths of its function and threshold, from the smallest
-# up, and keeps the first that gains the endpoint at least 0.5 ps, leaves
-# each pin that drives it no worse than before or than the endpoint, and
-# keeps its output's hold slack at PLR_ECO_HOLD_MARGIN or what it was. No
+# next three drive strengths of its function and threshold, up to twice
+# its width, and keeps the first that gains the endpoint at least 0.5 ps,
+# leaves each pin that drives it no worse than before or than the
+# endpoint, and keeps its output's hold slack at PLR_ECO_HOLD_MARGIN or
+# what it was. No
 # cell is added. The resizer's own setup repair is not used here: on the
 # routed slice its first size change (and, before that, its first input pin
 # swap) crashed the session with signal 11 in the global router's
-# addDirtyNet, which this session never initialises.
+# addDirtyNet, which this session never initialises. Port buffers are left
+# to the slew repair: the sixth swap in a row on one of them, BUFx16f to
+# BUFx24, stopped the session on an assertion in the timing graph's edge
+# table.
 proc eco_size_masters { } {
   set family [dict create]
   foreach lib [[ord::get_db] getLibs] {
@@ -262,16 +266,41 @@ proc eco_size_rounds { } {
   set sized 0
   for { set round 1 } { $round <= 3 } { incr round } {
     set round_sized 0
+    # The paths are read whole before any cell changes, since a path object
+    # is stale once the timing graph has been updated
+    set work {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max $margin] {
-      set endpoint [[$path_end path] pin]
+      set names {}
       foreach pin [[$path_end path] pins] {
-        set sta_inst [$pin instance]
-        set inst [sta::sta_to_db_inst $sta_inst]
-        if { $inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $tried [$inst getName]]
-             || ![$pin is_driver] || [regexp {^(clkbuf|clkload|delaybuf|sram_clkbuf|clk_)} [$inst getName]] } {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if { $inst ne "NULL" && [$pin is_driver] } {
+          lappend names [$inst getName]
+        }
+      }
+      lappend work [list [get_full_name [[$path_end path] pin]] $names]
+    }
+    foreach entry $work {
+      lassign $entry endpoint_name names
+      if { [catch { get_pins $endpoint_name } endpoint] || ![llength $endpoint] } {
+        set endpoint [get_ports $endpoint_name]
+      }
+      foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        if { $inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $tried $name]
+             || [regexp {^(input|output)[0-9]+$} $name]
+             || [regexp {^(clkbuf|clkload|delaybuf|sram_clkbuf|clk_)} $name] } {
           continue
         }
-        dict set tried [$inst getName] 1
+        dict set tried $name 1
+        set pin ""
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set pin [get_pins $name/[[$iterm getMTerm] getName]]
+          }
+        }
+        if { $pin eq "" } {
+          continue
+        }
         set original [$inst getMaster]
         if { ![regexp {^(.+)x([0-9p]+f?)_ASAP7_75t_(L|SL|R)$} [$original getName] -> base drive vt]
              || ![dict exists $family $base,$vt] } {
@@ -280,6 +309,7 @@ proc eco_size_rounds { } {
         set candidates {}
         foreach master [dict get $family $base,$vt] {
           if { $master ne $original && [$master getWidth] >= [$original getWidth]
+               && [$master getWidth] <= 2 * [$original getWidth]
                && [llength [$master getMTerms]] == [llength [$original getMTerms]] } {
             lappend candidates [list [$master getWidth] $master]
           }
@@ -302,8 +332,8 @@ proc eco_size_rounds { } {
         set before_hold [eco_pin_slack $output slack_min]
         set before_drivers [lmap driver $drivers { eco_pin_slack $driver slack_max }]
         set taken ""
-        foreach entry [lsort -integer -index 0 $candidates] {
-          set master [lindex $entry 1]
+        foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 2] {
+          set master [lindex $candidate 1]
           $inst swapMaster $master
           set after [eco_pin_slack $endpoint slack_max]
           set ok [expr { $after >= $before + 0.5 }]
@@ -325,8 +355,8 @@ proc eco_size_rounds { } {
           continue
         }
         incr round_sized
-        puts [format "eco: %s %s to %s: endpoint %s %.1f to %.1f ps" [$inst getName] [$original getName] \
-          [$taken getName] [get_full_name $endpoint] $before [eco_pin_slack $endpoint slack_max]]
+        puts [format "eco: %s %s to %s: endpoint %s %.1f to %.1f ps" $name [$original getName] \
+          [$taken getName] $endpoint_name $before [eco_pin_slack $endpoint slack_max]]
       }
     }
     incr sized $round_sized
