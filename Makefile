@@ -330,11 +330,13 @@ handoff: abstract-slice abstract-top
 	done
 	ls -l $(HANDOFF) $(HANDOFF)/*
 
-# Every level rebuilt to GDS, then the sign-off command at each level and
-# the project's own checks; outside CI, and hours long. The hand-off is
-# written again afterwards, so that it holds the sign-off reports and the
-# record that the runs just wrote; the status is the sign-off's.
-signoff: handoff
+# Every level rebuilt to GDS, with the sign-off command at each level and
+# the project's own checks (scripts/signoff_all, which builds the levels
+# itself, so that the slice's sign-off runs beside the top's build);
+# outside CI, and hours long. The hand-off is written again afterwards, so
+# that it holds the sign-off reports and the record that the runs just
+# wrote; the status is the sign-off's.
+signoff:
 	status=0; scripts/signoff_all || status=$$?; \
 	  $(MAKE) --no-print-directory handoff && exit $$status
 
