@@ -119,7 +119,15 @@ foreach sdc $::env(PLR_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-if { $step ne "shift" } {
+# The hold sessions free scan enable and test mode, so that they repair the
+# shift paths too. The sessions that work on setup keep them at 0, as the
+# functional constraints hold them: free, the sixth closure pass's first
+# round at the top sized up 134 repeaters on the scan path into the AXI
+# registers' scan inputs for a setup miss of up to 124.2 ps that only
+# exists with scan enable free in functional mode, where it is false, and
+# its delays step could make hold delay cells on shift paths faster, which
+# the shift session then has to repair again.
+if { $step in { hold last route } } {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 

@@ -1,0 +1,87 @@
+Sixth closure pass: clock gates split by region, gates held through the tree builder, setup sizing in the ECO
+===========================================================================================================
+
+This pass changes the top's clock structure before the tree builder, adds
+setup sizing and the delays step to every level's first ECO round, and
+makes ``make signoff`` run the slice's sign-off beside the top's build. The
+slice was finished again from the routed level of the clean build of commit
+b6b2315 (run record Fourth closure pass) with the new ECO. The top was
+built again from the placement of that clean build, on the slice views of
+that build, in a folder of its own (a trial, not the Makefile's own build
+folder), to judge the new clock structure.
+
+Changes and their reasons
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - ``flow/plr_top/clock_trunk.tcl``: a clock gate whose registers lie
+       in more than one region (the span of the slice pin nearest them)
+       gets a copy for each further region, with the same enable and test
+       enable, placed at the centre of that region's registers; the region
+       with the most registers keeps the gate, which moves to their centre.
+       Gates join the region of their registers, no longer that of their
+       own place (commit 3ff9cc8)
+     - on the fifth pass's placement the two dispatch slot gates stood at
+       x = 200 um, beside slice 0, and clocked 204 registers each from
+       x = 17 to 493 um. The tree builder cloned them, and the last trunk
+       buffer of region 0, to x = 469 um, 315 um from that buffer's driver:
+       674.1 ps of slew at SS at sign-off and hold misses of 23.9 ps at FF
+       into the slots (run record Fifth closure pass, The region buffer
+       315 um from its driver). On that placement 9 gates split, with 11
+       copies
+   * - the same script legalizes the trunk buffers and clock gates where it
+       put them and holds them FIRM while ``clock_tree_synthesis`` runs;
+       ``flow/plr_top/cts_finish.tcl`` releases them (commit 3ff9cc8)
+     - the tree builder clones a clock gate, or any other driver of a net
+       that it is given, whose loads lie a long wire apart, unless that
+       driver is fixed (OpenROAD's ``TritonCTS::cloneClockGaters``). With
+       the gates already split it still cloned the dispatch slot gate of
+       region 0, whose 67 registers span 200 um, and its copy drove 16
+       registers that then had no clock at all; the balance script stopped
+       on them ("no clock arrives")
+   * - ``flow/eco.tcl``, setup session: after the threshold swaps, each
+       cell on a path with less than the ECO's setup margin (10 ps) tries
+       the next three drive strengths of its function and threshold, up to
+       twice its width, and keeps the first that gains the endpoint 0.5 ps
+       without making the pins that drive it worse than before or than the
+       endpoint, or its output's hold slack worse than 4 ps or than before
+       (commits e0da3e3 and 61d1c65)
+     - the slice's worst path at sign-off, ``ireq_ready`` into
+       ``u_index_req.pick_slot[0]`` (-9.8 ps), was SLVT in every cell after
+       the swaps. The resizer's own setup repair could not be used here:
+       its first input pin swap, and then its first size change, crashed
+       the session with signal 11 in the global router's ``addDirtyNet``
+       (the session never starts the global router). A first own loop
+       crashed too, on a path object read after cells had changed (the
+       timing graph was updated under it), and on the sixth size change in
+       a row of one port buffer, BUFx16f to BUFx24 (an assertion in the
+       timing graph's edge table); the loop now reads every path whole
+       before it changes a cell, tries three sizes at most and leaves port
+       buffers to the slew repair
+   * - the route session of every round frees the nets of a cell that was
+       sized to another drive strength, as it did for a moved cell (commit
+       85959c5)
+     - another drive strength has other pin shapes, and only a threshold
+       twin keeps the layout. Before, only moved cells had their nets
+       routed again, so a cell that the slew repair resized without moving
+       it could keep wires drawn to its old pins; whether that happened in
+       an earlier round was not checked (the routing checks of those runs
+       passed)
+   * - the delays step (hold delay cells on paths short of setup made
+       faster where hold allows) runs in the first round of both levels,
+       not only in the top's third (commit 85959c5)
+     - the slice's second miss at sign-off, ``fill_valid`` into the fill
+       clock gate's enable (-9.0 ps), ran through an HB4xp67 placed by the
+       hold repair after the tree, and the slice's round had no such step
+   * - ``make signoff`` (``scripts/signoff_all``) builds the slice, then
+       runs its sign-off and the RTL simulations while the top builds, and
+       the top's sign-off, the scan shift simulation and the own checks
+       once the top is built (commit 404eccd)
+     - a full ``make signoff`` took about seven and a half hours in the
+       fifth pass; the slice's sign-off (about 12 minutes) and the latency
+       and four-state simulations no longer wait for the top
