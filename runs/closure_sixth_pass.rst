@@ -85,3 +85,53 @@ Changes and their reasons
      - a full ``make signoff`` took about seven and a half hours in the
        fifth pass; the slice's sign-off (about 12 minutes) and the latency
        and four-state simulations no longer wait for the top
+
+The slice
+---------
+
+``make NUM_CORES=6 abstract-slice`` ran in the clean build's folder of
+commit b6b2315 after that folder's checkout moved to commit 61d1c65: every
+stage up to routing kept its key, and the ECO, the trim, the finish, the
+GDS and the views ran again. Run record Fourth closure pass gives the
+stages before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - session
+     - what it did (flow's extraction, both corners unless named)
+   * - setup
+     - threshold swaps: 196 cells in the first round, none in the second;
+       sizing: 6 cells (``_29365_``, ``_29318_`` INVx1 to INVx2,
+       ``_29364_`` NAND2x1 to NAND2x2, ``_29317_`` NOR2x1 to NOR2x2,
+       ``_29315_`` INVx2 to INVx3 and one repeater), which took
+       ``ireq_ready`` into ``u_index_req.pick_slot[0]`` from -10.5 to
+       +6.7 ps; worst setup before the session -17.2 ps
+   * - delays
+     - one HB4xp67 of 1 on a path under 40 ps of setup slack made an
+       HB3xp67 (setup 38.1 to 59.1 ps, hold 23.2 to 16.0 ps)
+   * - hold (SS), shift, last (FF)
+     - hold from -0.8 ps to +4.1 ps (the shift session); 17 cells added or
+       resized to another width
+   * - route
+     - 10 new cells, 203 masters and 4 moved cells replayed, 23 nets
+       freed; the first attempt stopped on DRT-1231 (no access point at
+       ``u_index_req.g_slot[12].data[42]``'s scan enable, a net that the
+       ECO had not touched), and the second routed clean in 36.8 minutes
+   * - trim
+     - no threshold swap; setup +7.2 ps, hold +4.4 ps
+   * - finish, GDS, views
+     - the LEF is byte for byte that of the fourth pass; the SS model's
+       clock insertion is 317.24 ps (317.15 ps before)
+
+The setup session's own report after the sizing reads setup at -825.5 ps
+(TNS -277.0 ns). That figure is wrong: a ``report_checks`` added after the
+sizing in a copy of the session reads the worst path at +6.7 ps, and a
+fresh session on the database that the setup session writes reads +6.4 ps.
+The report takes the worst slack from the timing engine's running tally
+(``sta::worst_slack_cmd``), which the size changes leave stale; at the
+slice the report after the slew repair repeats the stale figure, while at
+the top (below) the slew repair's own update brought it back to -328.1 ps.
+The sizing's decisions read each endpoint's and pin's slack directly, and
+the later sessions load the written database afresh.
