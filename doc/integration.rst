@@ -666,9 +666,12 @@ commit b6b2315 from a clean checkout (run record Fourth closure pass), and
 for the top from that build with the ECO rounds of commit aed712c (run
 record Fifth closure pass).
 
-* Neither level is signed off. The slice says SIGNOFF OPEN with only slack
-  open: setup -9.8 ps at four endpoints, on ``ireq_ready`` into the index
-  request logic; its hold is met. The top misses setup by 336.4 ps on the
+* The slice signs off: its recorded sign-off run says SIGNOFF PASS with 28
+  checks passed, setup +7.6 ps at SS and hold +4.4 ps at FF (the routed
+  slice of commit b6b2315 finished again by the ECO of commit 61d1c65, run
+  record Sixth closure pass; its LEF is unchanged, and its Liberty views
+  were written again). The top is not signed off, and its figures here are
+  still those on the fourth pass's slice views. The top misses setup by 336.4 ps on the
   index request loop and input ports by up to 63.3 ps at SS (the
   feedthrough and raster readies, ``ft_in_valid``, ``fab_req_ready`` by
   31.6 ps), hold by 24.1 ps at FF (into the dispatch slots) and 45.4 ps in

@@ -6,15 +6,15 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The design is not signed off.** The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass): the slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). In the fifth closure pass the top of that build took two more ECO rounds after routing (commit 554ed71; run record Fifth closure pass): a second that splits long leaf clock nets, and a third that repairs hold with the clock gates read as the sign-off command reads them and makes hold delay cells on paths short of setup faster. The top now says SIGNOFF OPEN with 26 checks passed, clocks among them; slack, electrical and levels are open. Its remaining misses are the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints behind a clock buffer that the tree builder put 315 um from its driver, one scan input at -17.2 ps, and 6 slew pins. Every miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.2 below.
+**The slice signs off; the top, and so the block, does not.** In the sixth closure pass (run record Sixth closure pass) the ECO after routing gained setup sizing, and the routed slice of commit b6b2315 finished again with it (flow commit 61d1c65) says SIGNOFF PASS with 28 checks passed: setup +7.6 ps at SS, hold +4.4 ps at FF. The same pass moved the top's clock gates into the regions of their registers before the tree builder; a trial build of the top on it had not reached sign-off when this was written (run record Sixth closure pass), so every top figure below is still the fifth pass's. The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass): the slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). In the fifth closure pass the top of that build took two more ECO rounds after routing (commit 554ed71; run record Fifth closure pass): a second that splits long leaf clock nets, and a third that repairs hold with the clock gates read as the sign-off command reads them and makes hold delay cells on paths short of setup faster. The top now says SIGNOFF OPEN with 26 checks passed, clocks among them; slack, electrical and levels are open. Its remaining misses are the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints behind a clock buffer that the tree builder put 315 um from its driver, one scan input at -17.2 ps, and 6 slew pins. Every miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.2 below.
 
 ## Targets and results
 
-Each figure names the run that made it. "Clean slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run of `make signoff` from a clean checkout of commit b6b2315 (run record Fourth closure pass); that slice is byte for byte the slice of the third closure pass. "Top sign-off" is the recorded run on the top of that build after the ECO rounds of commit 554ed71 (run record Fifth closure pass), and "own checks" are `make checks`, `make scan-shift-top` and `make bus-plan` on the same databases, with the sign-off command's extraction at both levels. "Slice sign-off" is the third closure pass's run on flow commit 9561dcb and RTL 1774f65 (run record Third closure pass). Figures that rest on the typical-only SRAM views are estimates.
+Each figure names the run that made it. "Sixth pass slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run on the slice of the clean build of commit b6b2315 finished again by the ECO of flow commit 61d1c65 (run record Sixth closure pass). "Clean slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run of `make signoff` from a clean checkout of commit b6b2315 (run record Fourth closure pass); that slice is byte for byte the slice of the third closure pass. "Top sign-off" is the recorded run on the top of that build after the ECO rounds of commit 554ed71 (run record Fifth closure pass), and "own checks" are `make checks`, `make scan-shift-top` and `make bus-plan` on the same databases, with the sign-off command's extraction at both levels. "Slice sign-off" is the third closure pass's run on flow commit 9561dcb and RTL 1774f65 (run record Third closure pass). Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | setup -9.8 ps (4 endpoints, the `ireq_ready` input; -15.0 ps in the second closure pass), hold met (+4.3 ps at FF) | clean slice sign-off, as the slice sign-off |
+| main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | met: setup +7.6 ps, hold +4.4 ps at FF (SIGNOFF PASS); -9.8 ps on the `ireq_ready` input before the sixth pass's setup sizing | sixth pass slice sign-off; before: clean slice sign-off |
 | main clock, top | as above | setup -336.4 ps at SS (152 endpoints, the index request loop) and -48.8 ps at TT (the loop); 16 input paths at SS miss by up to 63.4 ps (`ft_out_ready`, the raster readies, `fab_req_ready`, `fab_rsp_valid`); hold -17.2 ps at SS and -12.7 ps at TT (one scan input) and -23.9 ps at FF (40 endpoints into the dispatch slots), in both modes. Clean build before the fifth pass's ECO rounds: setup -334.8 ps, 44 input paths up to -71.9 ps, hold -24.1 ps at FF and -48.7 ps in shift mode | top sign-off; clean build: run record Fourth closure pass |
 | flat timing across both levels | met in both modes at SS and FF | setup -360.7 ps at func SS (the index request loop); hold -17.2 ps at SS, -26.5 ps at FF and -26.7 ps in shift mode; hold inside slice 2 -0.9 ps at FF; stage misses: fill centre station to slice 3 -49.0 ps and to slice 0 -34.5 ps, feedthrough west port to slice 0 -5.7 ps (hold -9.8 ps at FF) and slice 3 to east port -65.5 ps (clean build: -359.9 ps, hold -24.4 ps at FF and -30.6 ps in shift) | `make flat-timing`, own checks |
 | slice port budgets in four places | met | 41 budget items missed (39 on the clean build's top), for example `ireq_id[3]` at 1,064.1 ps against 750 ps at slice 0 and `irsp_retry` hold at -55.6 ps at slice 1 | `make port-budgets`, own checks |
@@ -48,7 +48,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make final-slice`, `make final-top` | clock tree, routing, the ECO stage (three rounds at the top: `eco-top`, `eco2-top`, `eco3-top`), fill and GDS; the top's GDS is the assembled block |
 | `make gds-slice`, `make gds-top` | the GDS with the wire ends that the DEF reader drops put back (`scripts/gds_stubs.py`) |
 | `make handoff` (also `make`) | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
-| `make signoff` | every level to GDS, then `signoff` at each level with `--record`, the simulations and the project's own checks; it ends with `SIGNOFF ALL PASS` only when all pass |
+| `make signoff` | every level to GDS with `signoff` at each level (`--record`), the simulations and the project's own checks; the slice's sign-off and the latency and four-state simulations run while the top builds. It ends with `SIGNOFF ALL PASS` only when all pass |
 | `make checks` | the project's own checks: flat timing across both levels, the slice's port budgets in its four places, clock insertion, skew and memory clock lead, SLVT share, the sum of both levels' static drop, and slice utilization |
 | `make cell-classes`, `make bus-plan`, `make model-compare` | cells by class at every stage, the bus plan tables, and the slice timing model against flat timing |
 | `make scan-shift` | the scan shift simulation through every chain of both levels |
