@@ -394,3 +394,25 @@ Records of the runs are beside this file.
      -
      - 194,436 cells
      - closure_fifth_pass.rst
+   * - slice, ECO with setup sizing and the delays step, on the clean build's routed slice
+     - slice
+     - b6b2315 (RTL and stages to routing), 61d1c65 (ECO)
+     - GDS, recorded sign-off (SIGNOFF PASS, 28 passed)
+     - +7.6
+     - 0
+     - met (+4.4 ps at FF)
+     - none reported
+     - 0
+     - 17 cells added or resized; 52.25% of the core used
+     - closure_sixth_pass.rst
+   * - top trial, clock gates split by region and held through the tree builder
+     - top
+     - b6b2315 (RTL, placement), 3ff9cc8 (clock tree stage)
+     - routing, sign-off's slack, clocks and electrical checks on the routed level
+     - -366.3
+     - not read
+     - -40.2 ps at FF, -55.1 ps in shift (before the ECO)
+     - none reported
+     - 0
+     - tree builder cloned nothing; clock pin slew 151.9 ps at TT on 35 pins
+     - closure_sixth_pass.rst

@@ -135,3 +135,65 @@ slice the report after the slew repair repeats the stale figure, while at
 the top (below) the slew repair's own update brought it back to -328.1 ps.
 The sizing's decisions read each endpoint's and pin's slack directly, and
 the later sessions load the written database afresh.
+
+The slice's sign-off
+--------------------
+
+``signoff run signoff/plr_slice.toml --record`` in that folder first said
+SIGNOFF FAIL with 27 passed: every check passed, and the slack check failed
+only because the pending row ``plr_slice:slack`` now had nothing under it.
+With the row removed (commit ebca982) the run said **SIGNOFF PASS
+plr_slice: 28 passed** (frozen, antenna, rebuilt, levels, faults and record
+not applicable), with setup +7.6 ps at func SS (``ireq_ready`` into
+``u_index_req.pick_slot[0]``; -9.8 ps before) and hold +4.4 ps at FF
+(+4.3 ps before). The run wrote the slice's rows of ``runs/signoff.csv``.
+The fill-valid path that missed by 9.0 ps before is no longer among the
+worst. The own utilization check still reads 52.25% against 52%
+(``scripts/utilization.tcl`` on the new database): the ECO changed 17 cells'
+places or widths and left the slice with 4,039 hold delay cells (4,041
+before).
+
+The top on the new clock structure (a trial)
+--------------------------------------------
+
+The trial ran the clock tree stage with the flow files of commit 3ff9cc8,
+and then the Makefile's own stage commands, printed by ``make -n`` in a
+clone of that commit with ``BUILD`` set to a scratch folder (the clone was
+at commit 61d1c65 when the ECO's sessions ran; the stage commands are the
+same at both). It started from the clean build's placement of commit
+b6b2315, on that build's slice views; from the first round's trim on, the scratch folder's
+slice views and GDS are those of the slice above (the LEF is the same).
+It used 8 threads, beside the slice's runs.
+
+Clock tree stage (11.5 minutes). The clock structure split 9 gates into
+11 copies, the tree builder cloned nothing, and the balance added 218
+buffers and brought the groups' mean arrivals to 871.7 to 910.3 ps at SS
+(the fill bus's edge gate, a stray at the port end, at 925.6 ps), against
+868.6 to 936.3 ps on the clean build. The repair after the tree took 505
+seconds (467 before).
+
+Routing (60 minutes, 0 violations). The sign-off command's ``slack``,
+``clocks`` and ``electrical`` checks (``--only``, in a scratch tree whose
+``6_final.odb`` was this routed level, before any ECO) read:
+
+- clocks: port register skew passes; clock pin slew 151.9 ps at TT on 35
+  pins, the dispatch slot 0 registers of region 0 at x = 25 to 31 um, which
+  a leaf buffer at x = 150 um drives along with one register at x = 196 um.
+  The tree builder's tree below that gate copy spans the 200 um over which
+  the region's 67 registers lie; the first ECO round's reach rule gives
+  such registers a leaf buffer of their own (5 were added here). The
+  region buffer's copy 315 um from its driver is gone, and so is its
+  674.1 ps slew pin;
+- electrical: 529 slew pins at SS before any repair, worst 517.8 ps at an
+  index bank's input buffer (data nets, which the ECO repairs);
+- slack: setup -366.3 ps at SS on the index request loop; hold -40.2 ps at
+  FF in func mode and -55.1 ps in shift mode, before the ECO's hold rounds.
+
+In the ECO sessions the SPEF reader's warnings that a net of the file was
+not found in the design fell from 508 to none. On the clean build they
+named the nets that the tree builder made for its copies of the dispatch
+slot gates (``clonenet_2_u_dispatch/g_slot\[0\].slot_clk`` and others),
+whose names hold a hierarchy separator, so those clock nets had no
+parasitics in the flow's sessions. That is a likely cause of the flow
+reading hold into the dispatch slots faster than the sign-off command did
+in the fifth pass; it was not traced further.
