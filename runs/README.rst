@@ -410,7 +410,7 @@ Records of the runs are beside this file.
      - b6b2315 (RTL, placement), 3ff9cc8 (clock tree stage)
      - routing, sign-off's slack, clocks and electrical checks on the routed level
      - -366.3
-     - not read
+     - -41,180
      - -40.2 ps at FF, -55.1 ps in shift (before the ECO)
      - none reported
      - 0
