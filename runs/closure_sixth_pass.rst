@@ -148,7 +148,9 @@ not applicable), with setup +7.6 ps at func SS (``ireq_ready`` into
 ``u_index_req.pick_slot[0]``; -9.8 ps before) and hold +4.4 ps at FF
 (+4.3 ps before). The run wrote the slice's rows of ``runs/signoff.csv``.
 The fill-valid path that missed by 9.0 ps before is no longer among the
-worst. The own utilization check still reads 52.25% against 52%
+worst. ``signoff run signoff/plr_slice.toml --release`` on the same databases then
+said **SIGNOFF PASS plr_slice: 29 passed**, the record check among them.
+The own utilization check still reads 52.25% against 52%
 (``scripts/utilization.tcl`` on the new database): the ECO changed 17 cells'
 places or widths and left the slice with 4,039 hold delay cells (4,041
 before).
