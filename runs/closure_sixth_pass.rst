@@ -165,7 +165,9 @@ at commit 61d1c65 when the ECO's sessions ran; the stage commands are the
 same at both). It started from the clean build's placement of commit
 b6b2315, on that build's slice views; from the first round's trim on, the scratch folder's
 slice views and GDS are those of the slice above (the LEF is the same).
-It used 8 threads, beside the slice's runs.
+The clock tree stage ran on 8 threads and the later stages on ORFS's
+default of 15 (the printed stage commands do not carry ``NUM_CORES``),
+beside the slice's runs and CI.
 
 Clock tree stage (11.5 minutes). The clock structure split 9 gates into
 11 copies, the tree builder cloned nothing, and the balance added 218
