@@ -201,3 +201,65 @@ whose names hold a hierarchy separator, so those clock nets had no
 parasitics in the flow's sessions. That is a likely cause of the flow
 reading hold into the dispatch slots faster than the sign-off command did
 in the fifth pass; it was not traced further.
+
+First ECO round and trim. The setup session sized 139 cells; 134 of them
+were repeaters on the scan path into the AXI registers' scan inputs, for a
+setup miss of up to 124.2 ps that exists only with scan enable free in
+functional mode (commit 9d7e863 keeps scan enable at 0 in the setup,
+delays and trim sessions from now on; this trial ran before it). The
+delays session made 134 of 324 hold delay cells faster; the hold sessions
+and the last one left 832 cells added or resized. The route session
+replayed 412 new cells, 1,964 masters and 126 moved cells and freed 1,189
+nets. Its detailed routing stopped twice on DRT-1231, each time at the
+start of the third iteration after about 30 minutes, on a scan pin of a
+flop that the ECO had not touched (``g_bank[3].u_bank/req_line_addr[27]``'s
+scan enable, then ``slice_tri[3]``'s scan input); the third attempt routed
+clean in 44.6 minutes. A check with ``pin_access`` on the replayed level
+before routing found every standard cell pin with an access point, so the
+pins lose theirs during routing and cannot be freed ahead. The trim
+swapped 44 cells.
+
+On the trimmed level (37,690 cells without fillers and taps, 5,481 of them
+hold delay cells; the fourth pass's trimmed top had 37,395 and 5,311), the
+sign-off command's ``slack``, ``clocks`` and ``electrical`` checks
+(``--only``, scratch tree, the new slice's views) read, against the fourth
+pass's top finished from the same stage (run record Fourth closure pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - this trial, first round and trim
+     - fourth pass, first round and trim
+   * - setup, func SS
+     - -326.9 ps, 159 endpoints, TNS -26.82 ns (the index request loop,
+       ``u_slice0/ireq_id[4]`` to ``u_slice3/ireq_ready``)
+     - -334.8 ps, 182 endpoints, TNS -26.31 ns
+   * - setup, func TT
+     - -46.4 ps, 2 endpoints
+     - -53.5 ps, 19 endpoints
+   * - hold
+     - -21.4 ps at SS (2 endpoints), -23.7 ps at TT, -27.7 ps at FF
+       (8 endpoints in func mode, 9 in shift mode), all from the fill bus's
+       edge registers into dispatch slot 0's words
+     - -7.6 ps at TT, -24.1 ps at FF (37 endpoints), -48.7 ps in shift
+       mode (27 endpoints)
+   * - clock pin slew at TT
+     - 66.2 ps on 13 pins (``u_irsp_xbar/irsp_valid[3]`` worst); port
+       register skew passes
+     - 233.1 ps on 27 pins; port register skew passes
+   * - slew, SS
+     - 31 pins, worst 356.9 ps (``place15201/A``); TT and FF pass
+     - 47 pins, worst 669.3 ps (the region buffer's copy 315 um from its
+       driver); 6 at TT and 8 at FF
+
+The remaining hold misses come from the first round's own clock buffer:
+dispatch slot 0's words at x = 25 um are clocked through ``eco_clk_1``,
+which the round's reach rule placed beside them, 125 um from the leaf
+buffer that drives it; its wire was unrouted while the round repaired
+hold, so the capture clock there arrives 71.4 ps later at FF than the
+round saw. This is the case for which the second and third rounds exist.
+The second round (9 leaf nets split) was routing when this record was
+written, and the third round, the finish and a sign-off run of this top
+did not run in this session.
