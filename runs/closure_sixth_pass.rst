@@ -257,9 +257,10 @@ pass's top finished from the same stage (run record Fourth closure pass):
 The remaining hold misses come from the first round's own clock buffer:
 dispatch slot 0's words at x = 25 um are clocked through ``eco_clk_1``,
 which the round's reach rule placed beside them, 125 um from the leaf
-buffer that drives it; its wire was unrouted while the round repaired
-hold, so the capture clock there arrives 71.4 ps later at FF than the
-round saw. This is the case for which the second and third rounds exist.
+buffer that drives it. That stage reads 71.4 ps at FF at sign-off; its
+input wire was unrouted while the round repaired hold, so the round timed
+it without that wire (what the round read there was not printed). This is
+the case for which the second and third rounds exist.
 The second round (9 leaf nets split) was routing when this record was
 written, and the third round, the finish and a sign-off run of this top
 did not run in this session.
