@@ -264,3 +264,25 @@ the case for which the second and third rounds exist.
 The second round (9 leaf nets split) was routing when this record was
 written, and the third round, the finish and a sign-off run of this top
 did not run in this session.
+
+What stays open, and the next build
+-----------------------------------
+
+- The top of record is still the fifth pass's, assembled with the fourth
+  pass's slice. The top has to be built again on the slice of this pass,
+  with the clock structure of commit 3ff9cc8 and the ECO of commit 9d7e863,
+  and judged by a whole sign-off run; the trial here shows the new clock
+  structure's gain only through its first round.
+- The index request loop (-326.9 ps on the trial) is a limit of the RTL
+  (run record Third closure pass, The index request loop).
+- Slice utilization stays at 52.25% against 52%.
+- ``make signoff`` from a clean checkout. The fifth pass put it at about
+  seven and a half hours. Each ECO route session at the top routes the
+  whole level again in its first two iterations (about 15 minutes each on
+  15 threads here), and a stop on DRT-1231 at the start of the third costs
+  about 30 minutes; this trial's first round lost two such attempts, and
+  the slice's one (5 minutes). The third round is needed only after a
+  second round that changed the clock. These are the places to shorten the
+  run so that it fits one session; none was changed in this pass.
+- Own checks (flat timing, port budgets, clock report, SLVT share, IR sum)
+  were not run on the new slice, and not on the trial top.
