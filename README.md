@@ -6,7 +6,7 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The slice signs off; the top, and so the block, does not.** In the sixth closure pass (run record Sixth closure pass) the ECO after routing gained setup sizing, and the routed slice of commit b6b2315 finished again with it (flow commit 61d1c65) says SIGNOFF PASS with 28 checks passed: setup +7.6 ps at SS, hold +4.4 ps at FF. The same pass moved the top's clock gates into the regions of their registers before the tree builder; a trial build of the top on it had not reached sign-off when this was written (run record Sixth closure pass), so every top figure below is still the fifth pass's. The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass): the slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). In the fifth closure pass the top of that build took two more ECO rounds after routing (commit 554ed71; run record Fifth closure pass): a second that splits long leaf clock nets, and a third that repairs hold with the clock gates read as the sign-off command reads them and makes hold delay cells on paths short of setup faster. The top now says SIGNOFF OPEN with 26 checks passed, clocks among them; slack, electrical and levels are open. Its remaining misses are the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints behind a clock buffer that the tree builder put 315 um from its driver, one scan input at -17.2 ps, and 6 slew pins. Every miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.2 below.
+**The slice signs off; the top, and so the block, does not.** In the sixth closure pass (run record Sixth closure pass) the ECO after routing gained setup sizing, and the routed slice of commit b6b2315 finished again with it (flow commit 61d1c65) says SIGNOFF PASS with 28 checks passed: setup +7.6 ps at SS, hold +4.4 ps at FF. The same pass moved the top's clock gates into the regions of their registers before the tree builder. A trial build of the top on it reached its first ECO round in this pass: the sign-off command's timing checks then read clock pin slew of 66.2 ps on 13 pins (233.1 ps on 27 on the fourth pass's top at the same stage), 31 slew pins at SS up to 356.9 ps (47 up to 669.3 ps) and hold -27.7 ps at FF (run record Sixth closure pass). That top has not been finished or signed off, so every top figure below is still the fifth pass's. The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass): the slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). In the fifth closure pass the top of that build took two more ECO rounds after routing (commit 554ed71; run record Fifth closure pass): a second that splits long leaf clock nets, and a third that repairs hold with the clock gates read as the sign-off command reads them and makes hold delay cells on paths short of setup faster. The top now says SIGNOFF OPEN with 26 checks passed, clocks among them; slack, electrical and levels are open. Its remaining misses are the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints behind a clock buffer that the tree builder put 315 um from its driver, one scan input at -17.2 ps, and 6 slew pins. Every miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.2 below.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Each figure names the run that made it. "Sixth pass slice sign-off" is the `sign
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the slice's unit testbenches, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 9e39c03 passed it in 24 minutes on 6 jobs (`CI_JOBS=6`), with 11 steps passed and an empty HOME, while two sign-off runs shared the machine.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the slice's unit testbenches, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 260289e passed it in 34 minutes on 6 jobs (`CI_JOBS=6`), with 11 steps passed and an empty HOME, while a top build and two slice sign-off runs shared the machine (24 minutes for commit 9e39c03 in the fifth pass).
 
 | command | what it does |
 |---|---|
