@@ -258,6 +258,37 @@ proc eco_size_masters { } {
   return $family
 }
 
+# Tries each master in turn on a cell and keeps the first for which the
+# script accept, run in the caller's scope, is true; otherwise the cell
+# gets its own master back. Returns the master kept, or "".
+proc eco_first_master { inst masters accept } {
+  set original [$inst getMaster]
+  foreach master $masters {
+    $inst swapMaster $master
+    if { [uplevel 1 $accept] } {
+      return $master
+    }
+  }
+  $inst swapMaster $original
+  return ""
+}
+
+# A size change is kept if it gains the endpoint at least 0.5 ps, leaves
+# each pin that drives the cell no worse than before or than the endpoint,
+# and keeps the cell's output at hold_margin of hold slack or what it had
+proc eco_size_accepts { endpoint before drivers before_drivers output before_hold hold_margin } {
+  set after [eco_pin_slack $endpoint slack_max]
+  if { $after < $before + 0.5 } {
+    return 0
+  }
+  foreach driver $drivers old $before_drivers {
+    if { [eco_pin_slack $driver slack_max] < min($old, $after) } {
+      return 0
+    }
+  }
+  return [expr { [eco_pin_slack $output slack_min] >= min($before_hold, $hold_margin) }]
+}
+
 proc eco_pin_slack { pin kind } {
   set slack [get_property $pin $kind]
   if { $slack eq "" || $slack eq "INF" } {
@@ -337,29 +368,16 @@ proc eco_size_rounds { } {
         }
         set output $pin
         set before [eco_pin_slack $endpoint slack_max]
+        # Earlier changes in this round may have met the endpoint already
+        if { $before >= $margin } {
+          continue
+        }
         set before_hold [eco_pin_slack $output slack_min]
         set before_drivers [lmap driver $drivers { eco_pin_slack $driver slack_max }]
-        set taken ""
-        foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 2] {
-          set master [lindex $candidate 1]
-          $inst swapMaster $master
-          set after [eco_pin_slack $endpoint slack_max]
-          set ok [expr { $after >= $before + 0.5 }]
-          foreach driver $drivers old $before_drivers {
-            if { [eco_pin_slack $driver slack_max] < min($old, $after) } {
-              set ok 0
-            }
-          }
-          if { [eco_pin_slack $output slack_min] < min($before_hold, $hold_margin) } {
-            set ok 0
-          }
-          if { $ok } {
-            set taken $master
-            break
-          }
-        }
+        set masters [lmap candidate [lrange [lsort -integer -index 0 $candidates] 0 2] { lindex $candidate 1 }]
+        set taken [eco_first_master $inst $masters \
+                     { eco_size_accepts $endpoint $before $drivers $before_drivers $output $before_hold $hold_margin }]
         if { $taken eq "" } {
-          $inst swapMaster $original
           continue
         }
         incr round_sized
@@ -732,16 +750,10 @@ if { $step eq "route" } {
     if { $before_setup >= $::env(PLR_ECO_DELAY_SETUP) } {
       continue
     }
-    set taken ""
-    foreach faster [lrange $order 0 [expr { [lsearch -exact $order $base] - 1 }]] {
-      $inst swapMaster [$db findMaster ${faster}_ASAP7_75t_$vt]
-      if { [get_property $output slack_min] >= $::env(PLR_ECO_DELAY_HOLD) } {
-        set taken $faster
-        break
-      }
-    }
-    if { $taken eq "" } {
-      $inst swapMaster $original
+    set masters [lmap faster [lrange $order 0 [expr { [lsearch -exact $order $base] - 1 }]] {
+      $db findMaster ${faster}_ASAP7_75t_$vt
+    }]
+    if { [eco_first_master $inst $masters { expr { [get_property $output slack_min] >= $::env(PLR_ECO_DELAY_HOLD) } }] eq "" } {
       continue
     }
     incr trimmed
