@@ -50,7 +50,11 @@ Changes and their reasons
        twice its width, and keeps the first that gains the endpoint 0.5 ps
        without making the pins that drive it worse than before or than the
        endpoint, or its output's hold slack worse than 4 ps or than before
-       (commits e0da3e3 and 61d1c65)
+       (commits e0da3e3 and 61d1c65). Since commit 88eb9e9 a cell whose endpoint
+       already meets the margin, after earlier changes in the same round, is
+       left: a setup session on the fourth pass's routed slice then sized 5
+       cells instead of 6 (the sixth, a repeater, had gained an endpoint at
+       +24.2 ps)
      - the slice's worst path at sign-off, ``ireq_ready`` into
        ``u_index_req.pick_slot[0]`` (-9.8 ps), was SLVT in every cell after
        the swaps. The resizer's own setup repair could not be used here:
