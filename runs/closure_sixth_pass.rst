@@ -151,13 +151,14 @@ plr_slice: 28 passed** (frozen, antenna, rebuilt, levels, faults and record
 not applicable), with setup +7.6 ps at func SS (``ireq_ready`` into
 ``u_index_req.pick_slot[0]``; -9.8 ps before) and hold +4.4 ps at FF
 (+4.3 ps before). The run wrote the slice's rows of ``runs/signoff.csv``.
-The fill-valid path that missed by 9.0 ps before is no longer among the
-worst. ``signoff run signoff/plr_slice.toml --release`` on the same databases then
+The ``fill_valid`` path that missed by 9.0 ps before is not among the
+report's five worst paths, the last of which has +14.1 ps.
+``signoff run signoff/plr_slice.toml --release`` on the same databases then
 said **SIGNOFF PASS plr_slice: 29 passed**, the record check among them.
 The own utilization check still reads 52.25% against 52%
-(``scripts/utilization.tcl`` on the new database): the ECO changed 17 cells'
-places or widths and left the slice with 4,039 hold delay cells (4,041
-before).
+(``scripts/utilization.tcl`` on the new database): the ECO added or
+resized to another width 17 cells and left the slice with 4,039 hold delay
+cells (4,041 before).
 
 The top on the new clock structure (a trial)
 --------------------------------------------
