@@ -268,7 +268,7 @@ it without that wire (what the round read there was not printed). This is
 the case for which the second and third rounds exist.
 The second round (9 leaf nets split) was routing when this record was
 written, and the third round, the finish and a sign-off run of this top
-did not run in this session.
+did not run in this pass.
 
 What stays open, and the next build
 -----------------------------------
@@ -288,6 +288,6 @@ What stays open, and the next build
   about 30 minutes; this trial's first round lost two such attempts, and
   the slice's one (5 minutes). The third round is needed only after a
   second round that changed the clock. These are the places to shorten the
-  run so that it fits one session; none was changed in this pass.
+  run; none was changed in this pass.
 - Own checks (flat timing, port budgets, clock report, SLVT share, IR sum)
   were not run on the new slice, and not on the trial top.
