@@ -38,7 +38,7 @@ Each figure names the run that made it. "Sixth pass slice sign-off" is the `sign
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the slice's unit testbenches, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 260289e passed it in 34 minutes on 6 jobs (`CI_JOBS=6`), with 11 steps passed and an empty HOME, while a top build and two slice sign-off runs shared the machine (24 minutes for commit 9e39c03 in the fifth pass).
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the slice's unit testbenches, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 952f1c5 passed it in 35 minutes on 6 jobs (`CI_JOBS=6`), with 11 steps passed and an empty HOME, while a top build shared the machine (commit 260289e likewise in 34 minutes; 24 minutes for commit 9e39c03 in the fifth pass).
 
 | command | what it does |
 |---|---|
