@@ -416,3 +416,14 @@ Records of the runs are beside this file.
      - 0
      - tree builder cloned nothing; clock pin slew 151.9 ps at TT on 35 pins
      - closure_sixth_pass.rst
+   * - top trial, second ECO round (9 leaf nets split)
+     - top
+     - b6b2315 (RTL, placement), 3ff9cc8 and 61d1c65 (flow), the sixth pass's slice views
+     - second ECO round routed, sign-off's slack, clocks and electrical checks
+     - -317.4
+     - -24,400
+     - -10.4 ps at FF (5 endpoints), -7.1 ps at SS (1)
+     - none reported
+     - 0
+     - clocks pass; no slew, capacitance or fanout miss
+     - closure_sixth_pass.rst
