@@ -266,9 +266,31 @@ buffer that drives it. That stage reads 71.4 ps at FF at sign-off; its
 input wire was unrouted while the round repaired hold, so the round timed
 it without that wire (what the round read there was not printed). This is
 the case for which the second and third rounds exist.
-The second round (9 leaf nets split) was routing when this record was
-written, and the third round, the finish and a sign-off run of this top
-did not run in this pass.
+
+Second ECO round. The balance script added no balance buffer and split 9
+leaf nets whose register pins read over 60 ps of slew at SS; the hold
+sessions and the last one left 532 cells added or resized, and the route
+session replayed 367 new cells, 165 masters and 84 moved cells, freed 667
+nets and routed clean in 49.4 minutes at the first attempt. On that routed
+level the same three checks read:
+
+- clocks: **pass** (13 of 13 items; clock pin slew and port register skew
+  within their limits);
+- electrical: no slew, capacitance or fanout miss; the check fails only
+  because the pending row ``plr_top:electrical`` has nothing under it;
+- slack: setup -317.4 ps at SS (157 endpoints, TNS -24.40 ns, the index
+  request loop) and -35.2 ps at TT (1 endpoint, the loop); hold -7.1 ps at
+  SS and -7.6 ps at TT (1 endpoint,
+  ``u_irsp_xbar/g_slice[3].near_data[40]`` into a scan input of
+  ``g_slice[2]``), -10.4 ps at FF (5 endpoints), the same in shift mode.
+
+Against the fifth pass's top of record (third round finished, run record
+Fifth closure pass: setup -336.4 ps at SS with TNS -24.28 ns, hold -23.9 ps
+at FF on 40 endpoints and -17.2 ps at SS, 6 slew pins up to 674.1 ps), this
+top after two rounds misses hold by less than half as much on far fewer
+endpoints and has no slew miss. The third round, the finish and a whole
+sign-off run of this top did not run in this pass, and the own checks were
+not run on it.
 
 What stays open, and the next build
 -----------------------------------
