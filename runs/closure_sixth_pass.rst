@@ -299,8 +299,9 @@ What stays open, and the next build
   pass's slice. The top has to be built again on the slice of this pass,
   with the clock structure of commit 3ff9cc8 and the ECO of commit 9d7e863,
   and judged by a whole sign-off run; the trial here shows the new clock
-  structure's gain only through its first round.
-- The index request loop (-326.9 ps on the trial) is a limit of the RTL
+  structure's gain only through its second round, with three of the
+  sign-off command's checks.
+- The index request loop (-317.4 ps on the trial) is a limit of the RTL
   (run record Third closure pass, The index request loop).
 - Slice utilization stays at 52.25% against 52%.
 - ``make signoff`` from a clean checkout. The fifth pass put it at about

@@ -6,7 +6,7 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The slice signs off; the top, and so the block, does not.** In the sixth closure pass (run record Sixth closure pass) the ECO after routing gained setup sizing, and the routed slice of commit b6b2315 finished again with it (flow commit 61d1c65) says SIGNOFF PASS with 28 checks passed: setup +7.6 ps at SS, hold +4.4 ps at FF; `signoff run --release` on the same slice says SIGNOFF PASS with 29 passed. No release of the block has been cut from it yet, since the top of record still holds the fourth pass's slice. The same pass moved the top's clock gates into the regions of their registers before the tree builder. A trial build of the top on it reached its first ECO round in this pass: the sign-off command's timing checks then read clock pin slew of 66.2 ps on 13 pins (233.1 ps on 27 on the fourth pass's top at the same stage), 31 slew pins at SS up to 356.9 ps (47 up to 669.3 ps) and hold -27.7 ps at FF (run record Sixth closure pass). That top has not been finished or signed off, so every top figure below is still the fifth pass's. The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass): the slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). In the fifth closure pass the top of that build took two more ECO rounds after routing (commit 554ed71; run record Fifth closure pass): a second that splits long leaf clock nets, and a third that repairs hold with the clock gates read as the sign-off command reads them and makes hold delay cells on paths short of setup faster. The top now says SIGNOFF OPEN with 26 checks passed, clocks among them; slack, electrical and levels are open. Its remaining misses are the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints behind a clock buffer that the tree builder put 315 um from its driver, one scan input at -17.2 ps, and 6 slew pins. Every miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.2 below.
+**The slice signs off; the top, and so the block, does not.** In the sixth closure pass (run record Sixth closure pass) the ECO after routing gained setup sizing, and the routed slice of commit b6b2315 finished again with it (flow commit 61d1c65) says SIGNOFF PASS with 28 checks passed: setup +7.6 ps at SS, hold +4.4 ps at FF; `signoff run --release` on the same slice says SIGNOFF PASS with 29 passed. No release of the block has been cut from it yet, since the top of record still holds the fourth pass's slice. The same pass moved the top's clock gates into the regions of their registers before the tree builder. A trial build of the top on it reached its second ECO round in this pass, where the sign-off command's clocks and electrical checks pass and slack reads setup -317.4 ps on the index request loop and hold -10.4 ps at FF on 5 endpoints (the fifth pass's top: 6 slew pins up to 674.1 ps, hold -23.9 ps at FF on 40 endpoints; run record Sixth closure pass). That top has not been finished or signed off, so every top figure below is still the fifth pass's. The slice's RTL is frozen at commit 1774f65. The top's RTL changed once more at commit b6b2315: the fabric arbiter's output station now takes `fab_req_ready`, which had reached nine clock gate enables along the spine in one cycle (design review S9). In the fourth closure pass, `make signoff` ran end to end from a clean checkout of that commit (run record Fourth closure pass): the slice says SIGNOFF OPEN with only slack open (setup -9.8 ps on one input path). In the fifth closure pass the top of that build took two more ECO rounds after routing (commit 554ed71; run record Fifth closure pass): a second that splits long leaf clock nets, and a third that repairs hold with the clock gates read as the sign-off command reads them and makes hold delay cells on paths short of setup faster. The top now says SIGNOFF OPEN with 26 checks passed, clocks among them; slack, electrical and levels are open. Its remaining misses are the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints behind a clock buffer that the tree builder put 315 um from its driver, one scan input at -17.2 ps, and 6 slew pins. Every miss, with its figure and cause, stands in `signoff/pending` and in the section Release 1.2 below.
 
 ## Targets and results
 
