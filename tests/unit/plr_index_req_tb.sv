@@ -244,6 +244,10 @@ module plr_index_req_tb;
   endtask
 
   initial begin
+    // The ID drawn during reset is the first one taken after it, and an
+    // empty beat makes no request, so none is drawn empty until the first
+    // check is done
+    empty_percent = 0;
     run(4);
 
     // First ID after reset, always granted: request three cycles after it is taken

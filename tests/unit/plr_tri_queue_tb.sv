@@ -121,7 +121,9 @@ module plr_tri_queue_tb;
   int           collisions = 0;
   int           fill_deferred = 0;
   int           set_range = 4;
-  bit           directed = 1'b0;
+  // Random traffic starts after the directed probe test, which runs first
+  // after reset; groups sent before it would stay in the model's queue
+  bit           directed = 1'b1;
   logic         running = 1'b0;
 
   always @(posedge clk) begin

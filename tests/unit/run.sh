@@ -1,11 +1,14 @@
 #!/bin/sh
-# Slice unit testbenches, each built with Verilator, stopping at the first failure
+# Slice unit testbenches, each built with Verilator and run on every seed in
+# SEEDS (the benches draw their stimulus with $urandom), stopping at the
+# first failure
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/slice_rtl/unit}
 benches=${*:-"plr_ft_station plr_rast_out plr_mreq_arb plr_list_fetch plr_range_expand plr_index_req plr_vc_miss plr_tri_queue plr_vc_lookup plr_slice"}
 rtl=${RTL:-$root/rtl}
 gate="$rtl/plr_clock_gate.sv $root/tb/cells/ICGx1_ASAP7_75t_L.sv"
+seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$build"
 
 for bench in $benches; do
@@ -25,10 +28,13 @@ for bench in $benches; do
     --top-module "${bench}_tb" -Mdir "$build/$bench" \
     "$root/tests/unit/${bench}_tb.sv" $units $gate > "$build/$bench.build.log" 2>&1 \
     || { echo "$bench: build failed, see $build/$bench.build.log"; exit 1; }
-  (cd "$root" && "$build/$bench/V${bench}_tb" +verilator+quiet) > "$build/$bench.log" 2>&1 || true
-  grep "BENCH" "$build/$bench.log" | tail -n 1
-  if grep -q "FAIL" "$build/$bench.log" || ! grep -q "BENCH PASS$" "$build/$bench.log"; then
-    echo "$bench: failed, see $build/$bench.log"
-    exit 1
-  fi
+  for seed in $seeds; do
+    log="$build/$bench.seed$seed.log"
+    (cd "$root" && "$build/$bench/V${bench}_tb" +verilator+quiet +verilator+seed+$seed) > "$log" 2>&1 || true
+    echo "$bench seed $seed: $(grep "BENCH" "$log" | tail -n 1)"
+    if grep -q "FAIL" "$log" || ! grep -q "BENCH PASS$" "$log"; then
+      echo "$bench: failed on seed $seed, see $log"
+      exit 1
+    fi
+  done
 done
