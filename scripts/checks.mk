@@ -52,9 +52,9 @@ CHECKS_ENV = env FLOW_HOME=$(FLOW_HOME) CHECKS_DEV=$(CHECKS_DEV) CHECK_LIBERTY=$
   CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF)
 
 .PHONY: checks flat-timing port-budgets clock-report slvt-share ir-sum utilization checks-selftest checks-force \
-  cell-classes bus-plan model-compare reset-fanout
+  cell-classes bus-plan model-compare reset-fanout reset-fanout-netlist
 
-checks: flat-timing port-budgets clock-report slvt-share ir-sum utilization
+checks: flat-timing port-budgets clock-report slvt-share ir-sum utilization reset-fanout-netlist
 
 # Sessions always run again, since their inputs lie outside make's view.
 # Each session is one single-threaded process, so make -j3 runs three.
@@ -163,6 +163,13 @@ reset-fanout:
 	set -o pipefail; $(CHECKS_PYTHON) scripts/reset_fanout.py designs/plr_top.json $(CHECKS_DIR)/reset_fanout \
 	  | tee $(CHECKS_DIR)/reset_fanout/summary.txt
 
+# The same rule on a gate netlist of the top, the final one unless named
+RESET_FANOUT_NETLIST ?= $(CHECK_TOP_NETLIST)
+reset-fanout-netlist:
+	@mkdir -p $(CHECKS_DIR)/reset_fanout_netlist
+	set -o pipefail; FLOW_HOME=$(FLOW_HOME) $(CHECKS_PYTHON) scripts/reset_fanout.py designs/plr_top.json \
+	  $(CHECKS_DIR)/reset_fanout_netlist --netlist $(RESET_FANOUT_NETLIST) | tee $(CHECKS_DIR)/reset_fanout_netlist/summary.txt
+
 # Every check is run on a bad input under tests/cases/checks and must fail
 # there, with the reason given
 CHECKS_CASES = tests/cases/checks
@@ -240,4 +247,6 @@ checks-selftest:
 	@head -n 40 rtl/plr_axi_regs.sv > $(CHECKS_SELFTEST)/reset_fanout/broken/plr_axi_regs.sv
 	$(call checks_fails,reset_fanout_unreadable,$(CHECKS_PYTHON) scripts/reset_fanout.py designs/plr_top.json \
 	  $(CHECKS_SELFTEST)/reset_fanout/broken --replace $(CHECKS_SELFTEST)/reset_fanout/broken/plr_axi_regs.sv,yosys stopped)
+	$(call checks_fails,reset_fanout_gates,env FLOW_HOME=$(FLOW_HOME) $(CHECKS_PYTHON) scripts/reset_fanout.py designs/plr_top.json \
+	  $(CHECKS_SELFTEST)/reset_fanout/gates --netlist $(CHECKS_CASES)/reset_fanout/gates_unregistered.v --sync u_axi_reset_sync,u_axi_regs.start_q)
 	@echo "PASS checks selftest: every check failed on its bad input"

@@ -41,6 +41,7 @@ step place_slice make place-slice
 step floorplan_check make check-floorplan
 step early_plr_slice run_signoff run -j "${CI_JOBS:-8}" signoff/plr_slice.toml --early build/plr_slice/3_place.odb --out build/ci/early_plr_slice
 step synth_top make synth-top
+step reset_fanout_synth make reset-fanout-netlist RESET_FANOUT_NETLIST=build/plr_top/1_synth.v
 step early_plr_top run_signoff run -j "${CI_JOBS:-8}" signoff/plr_top.toml --early build/plr_top/1_synth.v --out build/ci/early_plr_top
 
 echo

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Fan-out of the asynchronously asserted reset synchronizers in the top level"""
+"""Fan-out of the asynchronously asserted reset synchronizers in the top level, in its RTL or a gate netlist"""
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -14,6 +15,12 @@ SYNC_INSTANCES = ["u_reset_sync", "u_axi_reset_sync"]
 CELL_MODELS = "tb/cells"
 YOSYS_SECONDS = 120
 LISTED = 20
+
+# Kit cells and macros that end a path in a gate netlist, flops among them
+SEQUENTIAL_CELL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)")
+FLOP_CELL = re.compile(r"^(DFF|SDF)")
+CLOCK_REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
+LAST_STAGE = "sync_n"
 
 SEQUENTIAL = re.compile(r"^\$(_?(a|s|al)?dff|_?a?dlatch|_?sr|ff$|mem|fsm|print|check|assert|assume|cover|live|fair)", re.I)
 
@@ -43,18 +50,21 @@ def elaborate(design, out, replacements):
     for path in models:
         boxes.update(modules_in(path))
 
-    netlist = out / "reset_fanout.json"
-    netlist.unlink(missing_ok=True)
     read = ["read_slang", "--top", design["top"]]
     for name in sorted(boxes):
         read += ["--blackboxed-module", name]
     read += [str(path) for path in files + models]
-    script = "; ".join([" ".join(read), f"hierarchy -top {design['top']}", "proc", "flatten", "opt_clean",
-                        f"write_json {netlist}"])
+    script = [" ".join(read), f"hierarchy -top {design['top']}", "proc", "flatten", "opt_clean"]
+    return run_yosys(script, out)
+
+
+def run_yosys(script, out):
+    netlist = out / "reset_fanout.json"
+    netlist.unlink(missing_ok=True)
     log = out / "yosys.log"
     try:
-        done = subprocess.run(["yosys", "-q", "-l", str(log), "-p", script], capture_output=True, text=True,
-                              timeout=YOSYS_SECONDS)
+        done = subprocess.run(["yosys", "-q", "-l", str(log), "-p", "; ".join(script + [f"write_json {netlist}"])],
+                              capture_output=True, text=True, timeout=YOSYS_SECONDS)
     except FileNotFoundError:
         fail("yosys is not installed")
     except subprocess.TimeoutExpired:
@@ -64,6 +74,23 @@ def elaborate(design, out, replacements):
         errors = [line.strip() for line in text.splitlines() if "error" in line.lower()]
         fail(f"yosys stopped ({'; '.join(errors[:3]) or 'no message'}), see {log}")
     return json.loads(netlist.read_text())
+
+
+# A gate netlist is read with the kit's cells and macros as black boxes, and
+# flattened, so that every instance is named by its hierarchical path
+def read_gate_netlist(path, top, out):
+    if not path.exists():
+        fail(f"{path} is missing")
+    flow = os.environ.get("FLOW_HOME")
+    if not flow:
+        fail("FLOW_HOME is not set")
+    lib_dir = Path(flow) / "platforms/asap7/lib/NLDM"
+    libs = sorted(p for p in lib_dir.glob("*_SS_*.lib*") if "FAKE" not in p.name) + sorted(lib_dir.glob("fake*.lib"))
+    if not libs:
+        fail(f"no Liberty files in {lib_dir}")
+    script = [f"read_liberty -lib -ignore_miss_func {lib}" for lib in libs]
+    script += [f"read_verilog {path}", f"hierarchy -top {top}", "setattr -mod -unset keep_hierarchy", "flatten"]
+    return run_yosys(script, out)
 
 
 def net_names(module):
@@ -77,14 +104,47 @@ def net_names(module):
 
 # A synchronizer output falls at no fixed clock edge, so apart from one register on its own
 # clock it may reach output ports only
-def walk(module, sync_name, names):
+def walk(module, sync_name, names, gates):
     cells = module["cells"]
-    sync = cells[sync_name]
+    drivers = {}
+    for name, cell in cells.items():
+        for port, way in cell.get("port_directions", {}).items():
+            if way == "output":
+                for bit in cell["connections"][port]:
+                    if isinstance(bit, int):
+                        drivers[bit] = (name, port)
+
+    # In a gate netlist the synchronizer is its last stage flop, and a clock
+    # is named by the net ahead of its buffers and inverters
+    def clock_root(bits):
+        bit = bits[0] if bits else None
+        while bit in drivers and CLOCK_REPEATER.match(cells[drivers[bit][0]]["type"]):
+            inputs = [bits for port, bits in cells[drivers[bit][0]]["connections"].items()
+                      if cells[drivers[bit][0]]["port_directions"].get(port) == "input"]
+            if len(inputs) != 1:
+                break
+            bit = inputs[0][0]
+        return bit
+
+    if gates:
+        stages = [name for name, cell in cells.items()
+                  if name.startswith(f"{sync_name}.{LAST_STAGE}") and SEQUENTIAL_CELL.match(cell["type"])]
+        if len(stages) != 1:
+            fail(f"{sync_name} has {len(stages)} flops named {LAST_STAGE}")
+        sync = cells[stages[0]]
+        clock = clock_root(sync["connections"].get("CLK", []))
+    else:
+        sync = cells[sync_name]
+        clock = sync["connections"].get("clk")
     outputs = [port for port, way in sync["port_directions"].items() if way == "output"]
     start = {bit for port in outputs for bit in sync["connections"][port] if isinstance(bit, int)}
     if not start:
         fail(f"{sync_name} drives nothing")
-    clock = sync["connections"].get("clk")
+
+    def combinational(kind):
+        if gates:
+            return not SEQUENTIAL_CELL.match(kind)
+        return kind.startswith("$") and not SEQUENTIAL.match(kind)
 
     loads = {}
     for name, cell in cells.items():
@@ -101,7 +161,8 @@ def walk(module, sync_name, names):
                 if isinstance(bit, int):
                     top_outputs.setdefault(bit, set()).add(port)
 
-    # Forward through combinational cells, every output of a cell taken as reached
+    # Forward through combinational cells, every output of a cell taken as reached.
+    # A cell without port directions is a black box.
     came_from = {bit: None for bit in start}
     queue = deque(start)
     reached_ports = set()
@@ -111,9 +172,8 @@ def walk(module, sync_name, names):
         reached_ports |= top_outputs.get(bit, set())
         for name, port in loads.get(bit, []):
             cell = cells[name]
-            kind = cell["type"]
-            if kind.startswith("$") and not SEQUENTIAL.match(kind):
-                for out_port, way in cell.get("port_directions", {}).items():
+            if cell.get("port_directions") and combinational(cell["type"]):
+                for out_port, way in cell["port_directions"].items():
                     if way == "output":
                         for out_bit in cell["connections"][out_port]:
                             if isinstance(out_bit, int) and out_bit not in came_from:
@@ -122,11 +182,16 @@ def walk(module, sync_name, names):
             else:
                 reached_inputs.append((name, port, bit))
 
-    # One flop on the synchronizer's clock may register the output directly
+    # One flop on the synchronizer's clock may register the output, directly
+    # in the RTL and through buffers in a gate netlist
     direct = []
     for name, port, bit in reached_inputs:
         cell = cells[name]
-        if (cell["type"] == "$dff" and port == "D" and set(cell["connections"]["D"]) <= start
+        if gates:
+            if (port == "D" and FLOP_CELL.match(cell["type"])
+                    and clock_root(cell["connections"].get("CLK", [])) == clock):
+                direct.append(name)
+        elif (cell["type"] == "$dff" and port == "D" and set(cell["connections"]["D"]) <= start
                 and cell["connections"]["CLK"] == clock):
             direct.append(name)
     register = None
@@ -159,7 +224,10 @@ def walk(module, sync_name, names):
             continue
         seen.add((name, port))
         kind = cells[name]["type"]
-        what = "flop input" if kind.startswith("$") else "black-box input"
+        if gates:
+            what = "flop or macro input" if cells[name].get("port_directions") else "black-box input"
+        else:
+            what = "flop input" if kind.startswith("$") else "black-box input"
         violations.append(f"{what} {label(name)} pin {port}, from {path(bit)}")
     return register, sorted(reached_ports), violations, label
 
@@ -170,6 +238,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--replace", nargs="*", default=[], help="files that stand in for design files of their name")
     parser.add_argument("--sync", nargs="*", default=SYNC_INSTANCES, help="synchronizer instances that must be found")
+    parser.add_argument("--netlist", help="a gate netlist of the top to read instead of the RTL")
     args = parser.parse_args()
 
     design_path = Path(args.design)
@@ -180,20 +249,30 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     replacements = {Path(name).name: Path(name) for name in args.replace}
 
-    netlist = elaborate(design, out, replacements)
+    gates = args.netlist is not None
+    if gates:
+        netlist = read_gate_netlist(Path(args.netlist), design["top"], out)
+    else:
+        netlist = elaborate(design, out, replacements)
     module = netlist["modules"].get(design["top"])
     if module is None:
         fail(f"the netlist has no module {design['top']}")
     names = net_names(module)
 
-    syncs = {name: cell for name, cell in module["cells"].items() if cell["type"] == SYNC_MODULE}
+    if gates:
+        stage = re.compile(rf"^(.+)\.{LAST_STAGE}\b")
+        syncs = {stage.match(name).group(1) for name, cell in module["cells"].items()
+                 if stage.match(name) and SEQUENTIAL_CELL.match(cell["type"])}
+    else:
+        syncs = {name for name, cell in module["cells"].items() if cell["type"] == SYNC_MODULE}
     missing = [name for name in args.sync if name not in syncs]
     if missing:
-        fail(f"synchronizer {', '.join(missing)} not found (instances of {SYNC_MODULE}: {', '.join(sorted(syncs)) or 'none'})")
+        where = f"flops named {LAST_STAGE} under" if gates else f"instances of {SYNC_MODULE}"
+        fail(f"synchronizer {', '.join(missing)} not found ({where}: {', '.join(sorted(syncs)) or 'none'})")
 
     failed = 0
     for sync_name in sorted(syncs):
-        register, ports, violations, label = walk(module, sync_name, names)
+        register, ports, violations, label = walk(module, sync_name, names, gates)
         print(f"{sync_name}: distribution register {label(register) if register else 'none'}")
         print(f"{sync_name}: output ports {', '.join(ports) or 'none'}")
         if violations:

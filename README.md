@@ -38,7 +38,7 @@ Each figure names the run that made it. "Seventh pass slice sign-off" is the `si
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the reset fan-out check of the top's RTL (`make reset-fanout`), the slice's unit testbenches, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 6364dd6 passed it in 52 minutes on 4 jobs (`CI_JOBS=4`), with 12 steps passed and an empty HOME, while the slice's ECO routing shared the machine (commit 952f1c5 in 35 minutes on 6 jobs; 24 minutes for commit 9e39c03 in the fifth pass).
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the reset fan-out check of the top's RTL (`make reset-fanout`) and of its synthesized netlist, the slice's unit testbenches on three seeds, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 6364dd6 passed it in 52 minutes on 4 jobs (`CI_JOBS=4`), with 12 steps passed and an empty HOME, while the slice's ECO routing shared the machine (commit 952f1c5 in 35 minutes on 6 jobs; 24 minutes for commit 9e39c03 in the fifth pass).
 
 | command | what it does |
 |---|---|
@@ -50,7 +50,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make handoff` (also `make`) | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make signoff` | every level to GDS with `signoff` at each level (`--record`), the simulations and the project's own checks; the slice's sign-off and the latency and four-state simulations run while the top builds. It ends with `SIGNOFF ALL PASS` only when all pass |
 | `make reset-fanout` | fails when a reset synchronizer's output reaches any flop input of the top's RTL other than its distribution register |
-| `make checks` | the project's own checks: flat timing across both levels, the slice's port budgets in its four places, clock insertion, skew and memory clock lead, SLVT share, the sum of both levels' static drop, and slice utilization |
+| `make reset-fanout-netlist` | the same rule on a gate netlist of the top, through buffers and gates (the final netlist unless `RESET_FANOUT_NETLIST` names another) |
+| `make checks` | the project's own checks: flat timing across both levels, the slice's port budgets in its four places, clock insertion, skew and memory clock lead, SLVT share, the sum of both levels' static drop, slice utilization, and the reset fan-out of the top's final netlist |
 | `make cell-classes`, `make bus-plan`, `make model-compare` | cells by class at every stage, the bus plan tables, and the slice timing model against flat timing |
 | `make scan-shift` | the scan shift simulation through every chain of both levels |
 | `make -C tests/latency` | the fill, index and feedthrough latencies over 24 seeds, the fill-wait run, and the four-state reset simulation in Icarus |
