@@ -460,3 +460,14 @@ Records of the runs are beside this file.
      - not run
      - group means 881.3 to 912.1 ps at SS
      - closure_seventh_pass.rst
+   * - second ``make signoff`` from an empty ``build/``, slice
+     - slice
+     - bfdf843 (slice stages, whose slice inputs are those of 6364dd6), 60fbb68 (sign-off)
+     - GDS, recorded sign-off (SIGNOFF PASS, 28 passed)
+     - +7.4
+     - 0
+     - met (+4.4 ps at FF)
+     - none reported
+     - 0
+     - the first build's figures, every one
+     - closure_seventh_pass.rst

@@ -216,3 +216,97 @@ started at 17:05 on 14 threads and read 14,314 violations after its first
 iteration, which took 32 minutes. It was still running, in its second
 iteration, when this record was written; the ECO rounds, the finish and
 the sign-off of this top have not run.
+
+The second build from an empty folder
+-------------------------------------
+
+The next build began with an empty ``build/`` again, so the stages above
+were lost and everything ran anew on the same inputs. ``make
+abstract-slice NUM_CORES=8`` built the slice at commit bfdf843, whose slice
+RTL and flow are those of commit 6364dd6, and ``make signoff NUM_CORES=12
+SIGNOFF_JOBS=4`` then went on at commit 60fbb68 and found the slice up to
+date by content. A clean clone of commit 60fbb68 passed ``.ci/run`` in
+55 minutes on 4 jobs (13 steps, empty HOME) beside the slice's routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - slice stage
+     - time
+     - notes
+   * - synthesis to placement
+     - 15 min
+     - 32,133 cells at synthesis
+   * - clock tree, global routing
+     - 9 min
+     -
+   * - detailed routing
+     - 1 h 47 min
+     - 8 threads, beside the CI run; 0 violations
+   * - ECO sessions
+     - 7 min
+     - the same moves as in the first build: ``hold7461`` HB4xp67 made
+       HB3xp67, five cells sized on ``u_index_req.pick_slot[0]`` (-10.5 to
+       +6.7 ps), 16 cells added or resized in the hold sessions
+   * - ECO routing
+     - 1 h 20 min
+     - the first attempt stopped after 16 minutes on DRT-1231 at
+       ``u_index_req.g_slot\[12\].data\[42\]$_DFF_P_/SE``, the pin of the
+       earlier passes; the second routed clean in 64 minutes
+   * - trim, finish, GDS, views
+     - 9 min
+     - trim: no swap, setup +7.1 ps, hold +4.4 ps
+
+So the slice took 3 hours 48 minutes from the empty folder to its views on
+8 threads. ``signoff run signoff/plr_slice.toml --record`` (in ``make
+signoff``, 4 jobs, beside the top's placement, 38 minutes) wrote the first
+build's figures again, so ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   figures: ... power_mw=89.52 period_ns=0.9375 setup_slack_ns=0.007437 hold_slack_ns=0.004399 timed_endpoints=32986 ...
+   SIGNOFF PASS plr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its mutant check passed with the four survivors of Release 1.1's list
+(``q_empty[3]`` held at 0, the slice's idle status held at 1, a tag file's
+read enable held at 1, and a record buffer's write clock inverted). The
+latency bench on 24 seeds, its fill-wait run and the four-state reset
+simulation passed beside it.
+
+Unit benches on more seeds
+--------------------------
+
+``tests/unit/run.sh`` ran each slice unit bench once, on Verilator's
+default seed. It now runs every bench on each seed in ``SEEDS`` (1, 2 and 3
+unless given), and on seeds 1 to 20 two benches failed, both through faults
+of the bench and not of the RTL (commit 7ae2e5f):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - bench
+     - failure and cause
+     - mend
+   * - ``plr_index_req_tb``
+     - ``first request -6 cycles after the ID was taken`` on seed 3. The
+       ID held through reset was drawn as an empty beat, which makes no
+       request, so the check found no request at all
+     - no ID is drawn empty until the first-request check is done
+   * - ``plr_tri_queue_tb``
+     - tens of thousands of probe mismatches on every explicit seed.
+       Random traffic ran in the three cycles between reset and the
+       directed probe test, and its groups stayed in the bench's model of
+       the queue
+     - random traffic starts after the directed test
+
+All ten benches then passed on seeds 1 to 20. The two mutants for which
+these benches are kept (a stuck bit of the tri queue's probe output, and
+``plr_vc_miss`` ``after_pointer[4]`` inverted) still fail on seed 1. The
+sign-off command runs none of the unit benches.
+
+The reset fan-out check also reads a gate netlist now (``make
+reset-fanout-netlist``, commit 60fbb68): it passes on the top's
+synthesized netlist of commit ee94345's RTL, and
+``tests/cases/checks/reset_fanout/gates_unregistered.v`` fails it.
