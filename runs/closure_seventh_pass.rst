@@ -310,3 +310,43 @@ The reset fan-out check also reads a gate netlist now (``make
 reset-fanout-netlist``, commit 60fbb68): it passes on the top's
 synthesized netlist of commit ee94345's RTL, and
 ``tests/cases/checks/reset_fanout/gates_unregistered.v`` fails it.
+
+Hold at FF in the flow's sessions with both corners
+---------------------------------------------------
+
+The second build's top reproduced the first build's placement and clock
+tree exactly (284 balance buffers, group means 881.3 to 912.1 ps, setup
+-321.6 ps after the repair, 5,173 hold buffers), and global routing again
+ended without overflow. The repair after the tree stopped with 4,142
+endpoints short of hold and the worst at ``u_axi_regs/axi_rdata[20]``
+(-212.5 ps). A probe on ``4_cts.odb``, with ORFS's own loading and
+placement parasitics, reported that endpoint's worst hold path in two
+sessions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - session
+     - ``clk_axi`` capture clock at the ICG output
+     - hold slack
+   * - ``CORNERS=ff`` alone
+     - 672.1 ps
+     - +19.3 ps (``tile_base[15]`` to ``axi_rdata[20]``)
+   * - ``CORNERS="ss ff"``, as the flow runs, FF corner
+     - 933.3 ps
+     - about -252 ps (``vc_miss_count[20]`` on ``clk`` to ``axi_rdata[20]``)
+
+With both corners loaded, ``clk_axi``, which the SDC generates at
+``u_clk_div/u_gate/u_icg/GCLK``, gets the slow corner's delays up to that
+pin at the fast corner too (82 ps a trunk buffer against 57 ps). Every
+``clk`` to ``clk_axi`` path then reads about 250 ps short of hold at FF
+that the sign-off command, which times one corner at a time, does not
+see. So the repair after the tree adds hold buffers on those paths that
+are not needed, and its hold figure for the top (-212.5 ps in both
+builds) is not a real one. The ECO's hold sessions load one corner each
+and are not affected. How many of the 5,173 buffers serve only these
+paths was not measured (283 of them are named in ``u_axi_regs`` and 158 in
+``u_counters``). The flow was not changed in this pass, since a new clock
+tree stage would also need a new routing; its detailed routing started
+on this tree and was stopped at the end of the session.
