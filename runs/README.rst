@@ -471,3 +471,14 @@ Records of the runs are beside this file.
      - 0
      - the first build's figures, every one
      - closure_seventh_pass.rst
+   * - second ``make signoff`` from an empty ``build/``, top
+     - top
+     - 60fbb68
+     - global routing (detailed routing stopped at the end of the session)
+     - -321.6
+     - -28,470
+     - the flow's -212.5 ps after the tree, a false miss of its two-corner session (5,173 hold buffers)
+     - none
+     - not run
+     - the first build's clock tree, exactly
+     - closure_seventh_pass.rst
