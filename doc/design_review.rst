@@ -422,8 +422,12 @@ placement or routing exists yet.
        ``clk_axi`` edges.
      - * ``make reset-fanout``: a reset synchronizer's output may reach no
          flop input but its distribution register's
+       * ``make reset-fanout-netlist``: the same rule on a gate netlist of
+         the top, through buffers and gates
        * ``+test=reset_axi``, ``+test=sweep`` and ``+test=reset_both``, whose
          monitor checks every AXI4-Lite output and ``irq`` from the cycle of
          the assertion on
      - ``make reset-fanout`` failed on the RTL before the mend (18 flop inputs
-       of the register block reached) and passes after it
+       of the register block reached) and passes after it. The netlist form
+       passes on the top's synthesized netlist; the top's final netlist on
+       this RTL has not been built yet
