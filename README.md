@@ -6,7 +6,7 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The slice signs off; the top, and so the block, does not.** The top's RTL changed at commit ee94345 (design review S10 and S11): an index bank now keeps a line it has filled until a request hits it, which ends a livelock of two slices on two lines of one set, and the register block takes `rst_axi_n` through a distribution register, so that a START near that reset is either lost or runs with the bases as programmed. The slice's RTL is unchanged since commit 1774f65. In the seventh closure pass `make signoff` started from an empty `build/` at commit 6364dd6 (run record Seventh closure pass). Its slice says SIGNOFF PASS with 28 checks passed (setup +7.4 ps at SS, hold +4.4 ps at FF), as the sixth pass's slice did (+7.6 and +4.4 ps); `make signoff`'s latency, fill-wait and four-state simulations passed beside it. A second build from an empty `build/` (the slice at commit bfdf843, `make signoff` at commit 60fbb68) gave the slice exactly the same sign-off figures. The top on the changed RTL has not reached GDS in either build, because the build folder was emptied between sessions and the slice alone takes nearly four hours, so every top figure below is the fifth closure pass's, on the RTL before commit ee94345: SIGNOFF OPEN with 26 checks passed, and misses on the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints, one scan input at -17.2 ps and 6 slew pins. A trial of the sixth pass's clock structure on the old RTL reached setup -317.4 ps and hold -10.4 ps at FF with clocks and slew clean (run record Sixth closure pass). Every miss stands in `signoff/pending`.
+**The slice signs off; the top, and so the block, does not.** The top's RTL changed at commit ee94345 (design review S10 and S11): an index bank now keeps a line it has filled until a request hits it, which ends a livelock of two slices on two lines of one set, and the register block takes `rst_axi_n` through a distribution register, so that a START near that reset is either lost or runs with the bases as programmed. The slice's RTL is unchanged since commit 1774f65. In the seventh closure pass `make signoff` started from an empty `build/` at commit 6364dd6 (run record Seventh closure pass). Its slice says SIGNOFF PASS with 28 checks passed (setup +7.4 ps at SS, hold +4.4 ps at FF), as the sixth pass's slice did (+7.6 and +4.4 ps); `make signoff`'s latency, fill-wait and four-state simulations passed beside it. A second build from an empty `build/` (the slice at commit bfdf843, `make signoff` at commit 60fbb68) gave the slice exactly the same sign-off figures. The top on the changed RTL has not reached GDS in either build, since each began from an empty folder, in which the slice alone takes nearly four hours and the top about five more, so every top figure below is the fifth closure pass's, on the RTL before commit ee94345: SIGNOFF OPEN with 26 checks passed, and misses on the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints, one scan input at -17.2 ps and 6 slew pins. A trial of the sixth pass's clock structure on the old RTL reached setup -317.4 ps and hold -10.4 ps at FF with clocks and slew clean (run record Sixth closure pass). Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
