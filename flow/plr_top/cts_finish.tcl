@@ -11,4 +11,25 @@ foreach inst $::trunk_fixed {
   $inst setPlacementStatus PLACED
 }
 source $::env(PLR_FLOW)/plr_top/clock_balance.tcl
+
+# The shared step's repair runs with both corners loaded, and there the
+# generated clock clk_axi takes the slow corner's delays up to its clock gate
+# at the fast corner too. Its registers then read captured about 250 ps late
+# at FF, and every path from clk into them a hold miss of that size that
+# the sign-off command, with one corner loaded, does not find: on the
+# seventh closure pass's tree, u_axi_regs/axi_rdata[20] read about -252 ps
+# in the two-corner session and +19.3 ps with FF alone (run record Seventh
+# closure pass). Repair therefore leaves hold from clk to clk_axi alone
+# here; the exception holds only for this repair, and the ECO's hold
+# sessions, each with one corner loaded, repair those paths against their
+# true clock arrivals. Paths from clk_axi to clk, whose launch reads late,
+# seem longer here than they are, so they are repaired in those sessions
+# too, and setup is untouched.
+rename repair_timing_helper plr_repair_timing_both_corners
+proc repair_timing_helper { args } {
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_axi]
+  plr_repair_timing_both_corners {*}$args
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk_axi]
+  puts "cts_finish: hold from clk to clk_axi left to the ECO's one-corner sessions"
+}
 source $::env(PLR_FLOW)/cts_finish.tcl
