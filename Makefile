@@ -46,7 +46,16 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/plr_top/config.mk \
   REPORTS_DIR=$(abspath $(TOP_DIR))/reports OBJECTS_DIR=$(abspath $(TOP_DIR))/objects
 
 SLICE_VIEWS = $(SLICE_DIR)/views
-TOP_PLACE_ORFS = $(TOP_ORFS) PLR_SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+
+# The top is built against the slice's released views, committed in
+# macros/plr_slice and written there from the slice's build by make
+# slice-views, so that the top's placement, tree, routing and ECO rounds
+# need not wait for the slice's hours of routing. check-slice-views
+# compares them with the views of the slice just built; make signoff fails
+# while they differ, and the top is then built again on new views.
+SLICE_RELEASE = macros/plr_slice
+SLICE_RELEASE_FILES = $(addprefix $(SLICE_RELEASE)/,plr_slice.lef plr_slice_ss.lib plr_slice_tt.lib plr_slice_ff.lib)
+TOP_PLACE_ORFS = $(TOP_ORFS) PLR_SLICE_VIEWS=$(abspath $(SLICE_RELEASE))
 
 # Settings that synthesis reads, as ORFS resolves them
 SYNTH_SETTINGS = SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
@@ -65,7 +74,7 @@ PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
 .PHONY: pictures model all synth-slice floorplan-slice place-slice abstract-slice \
   synth-top floorplan-top place-top check-floorplan early-slice early-top ci \
   cts-slice route-slice eco-slice trim-slice final-slice gds-slice cts-top route-top eco-top trim-top eco2-top eco3-top final-top gds-top abstract-top \
-  handoff signoff bumps clean
+  handoff signoff bumps clean slice-views check-slice-views
 
 all: handoff
 
@@ -181,6 +190,16 @@ abstract-slice: gds-slice
 	   done && cp $(SLICE_VIEWS)/work/plr_slice.lef $(SLICE_VIEWS)/" \
 	  $(SLICE_DIR)/6_final.gds.key
 
+# The slice's views released for the top (see SLICE_RELEASE above):
+# slice-views writes them into macros/plr_slice, to be committed, and
+# check-slice-views fails while the committed ones are not the views of the
+# slice built from the committed RTL and flow
+slice-views: abstract-slice
+	scripts/slice_views.sh release $(SLICE_VIEWS) $(SLICE_RELEASE)
+
+check-slice-views: abstract-slice
+	scripts/slice_views.sh check $(SLICE_VIEWS) $(SLICE_RELEASE)
+
 # Top
 
 synth-top:
@@ -192,9 +211,9 @@ synth-top:
 	  $(TOP_DIR)/1_1_yosys_canonicalize.rtlil $(TOP_DIR)/synth.settings $(TOP_SDC)
 	@scripts/cell_count $(TOP_DIR)
 
-floorplan-top: synth-top abstract-slice
+floorplan-top: synth-top
 	$(RUN_STAGE) $(TOP_DIR)/1_synth.odb "$(TOP_PLACE_ORFS) do-1_synth" \
-	  $(TOP_DIR)/1_synth.v.key $(SLICE_VIEWS)/plr_slice.lef.key
+	  $(TOP_DIR)/1_synth.v.key $(SLICE_RELEASE_FILES)
 	$(RUN_STAGE) $(TOP_DIR)/2_floorplan.odb "$(TOP_PLACE_ORFS) do-floorplan" \
 	  $(TOP_DIR)/1_synth.odb.key $(TOP_FLOORPLAN_FILES)
 

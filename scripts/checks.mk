@@ -249,4 +249,14 @@ checks-selftest:
 	  $(CHECKS_SELFTEST)/reset_fanout/broken --replace $(CHECKS_SELFTEST)/reset_fanout/broken/plr_axi_regs.sv,yosys stopped)
 	$(call checks_fails,reset_fanout_gates,env FLOW_HOME=$(FLOW_HOME) $(CHECKS_PYTHON) scripts/reset_fanout.py designs/plr_top.json \
 	  $(CHECKS_SELFTEST)/reset_fanout/gates --netlist $(CHECKS_CASES)/reset_fanout/gates_unregistered.v --sync u_axi_reset_sync,u_axi_regs.start_q)
+	@mkdir -p $(CHECKS_SELFTEST)/slice_views
+	@scripts/slice_views.sh release $(CHECKS_CASES)/slice_views/views $(CHECKS_SELFTEST)/slice_views/release > /dev/null
+	@scripts/slice_views.sh check $(CHECKS_CASES)/slice_views/views $(CHECKS_SELFTEST)/slice_views/release > /dev/null || \
+	  { echo "selftest slice_views_same: the released copy of the same views failed"; exit 1; }
+	@sed -i 's/capacitance : 0.5/capacitance : 0.6/' $(CHECKS_SELFTEST)/slice_views/release/plr_slice_ff.lib
+	$(call checks_fails,slice_views_changed,scripts/slice_views.sh check $(CHECKS_CASES)/slice_views/views \
+	  $(CHECKS_SELFTEST)/slice_views/release,FAIL plr_slice_ff.lib differs)
+	@sed -i 1d $(CHECKS_SELFTEST)/slice_views/release/plr_slice.lef
+	$(call checks_fails,slice_views_unmarked,scripts/slice_views.sh check $(CHECKS_CASES)/slice_views/views \
+	  $(CHECKS_SELFTEST)/slice_views/release,does not begin with the release line)
 	@echo "PASS checks selftest: every check failed on its bad input"
