@@ -189,3 +189,9 @@ the same balance as the seventh pass (284 buffers, group means 881.3 to
    * - hold buffers inserted
      - 5,173
      - 4,871
+
+The figures of the last two rows of this pass are the repair's own, which
+leave out the excepted paths. The stage's closing report, once the
+exception is removed, reads -268.3 ps of hold, on the ``clk`` to
+``clk_axi`` paths that the two-corner session misjudges; the ECO's
+one-corner hold sessions judge those.
