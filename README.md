@@ -6,7 +6,7 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The slice signs off; the top, and so the block, does not.** The top's RTL changed at commit ee94345 (design review S10 and S11): an index bank now keeps a line it has filled until a request hits it, which ends a livelock of two slices on two lines of one set, and the register block takes `rst_axi_n` through a distribution register, so that a START near that reset is either lost or runs with the bases as programmed. The slice's RTL is unchanged since commit 1774f65. In the seventh closure pass `make signoff` started from an empty `build/` at commit 6364dd6 (run record Seventh closure pass). Its slice says SIGNOFF PASS with 28 checks passed (setup +7.4 ps at SS, hold +4.4 ps at FF), as the sixth pass's slice did (+7.6 and +4.4 ps); `make signoff`'s latency, fill-wait and four-state simulations passed beside it. A second build from an empty `build/` (the slice at commit bfdf843, `make signoff` at commit 60fbb68) gave the slice exactly the same sign-off figures. The top on the changed RTL has not reached GDS in either build, since each began from an empty folder, in which the slice alone takes nearly four hours and the top about five more, so every top figure below is the fifth closure pass's, on the RTL before commit ee94345: SIGNOFF OPEN with 26 checks passed, and misses on the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints, one scan input at -17.2 ps and 6 slew pins. A trial of the sixth pass's clock structure on the old RTL reached setup -317.4 ps and hold -10.4 ps at FF with clocks and slew clean (run record Sixth closure pass). Every miss stands in `signoff/pending`.
+**The slice signs off; the top, and so the block, does not.** The top's RTL changed at commit ee94345 (design review S10 and S11): an index bank now keeps a line it has filled until a request hits it, which ends a livelock of two slices on two lines of one set, and the register block takes `rst_axi_n` through a distribution register, so that a START near that reset is either lost or runs with the bases as programmed. The slice's RTL is unchanged since commit 1774f65. In the seventh closure pass `make signoff` started from an empty `build/` at commit 6364dd6 (run record Seventh closure pass). Its slice says SIGNOFF PASS with 28 checks passed (setup +7.4 ps at SS, hold +4.4 ps at FF), as the sixth pass's slice did (+7.6 and +4.4 ps); `make signoff`'s latency, fill-wait and four-state simulations passed beside it. A second build from an empty `build/` (the slice at commit bfdf843, `make signoff` at commit 60fbb68) gave the slice exactly the same sign-off figures. The top on the changed RTL has not reached GDS in either build, since each began from an empty folder, in which the slice alone took nearly four hours and the top about five more, and the top waited for the slice's views. From commit f12d552 the top is built on the slice's released views, committed in `macros/plr_slice`, so that `make signoff` builds both levels side by side, and `make check-slice-views` fails unless those views are the slice's own; the eighth closure pass built the slice from an empty folder in 2 hours 17 minutes, released its views and built the top on them, which had not reached GDS either when this was written (run record Eighth closure pass). Every top figure below is still the fifth closure pass's, on the RTL before commit ee94345: SIGNOFF OPEN with 26 checks passed, and misses on the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints, one scan input at -17.2 ps and 6 slew pins. A trial of the sixth pass's clock structure on the old RTL reached setup -317.4 ps and hold -10.4 ps at FF with clocks and slew clean (run record Sixth closure pass). Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Each figure names the run that made it. "Seventh pass slice sign-off" is the `si
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the reset fan-out check of the top's RTL (`make reset-fanout`) and of its synthesized netlist, the slice's unit testbenches on three seeds, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit 60fbb68 passed it in 55 minutes on 4 jobs (`CI_JOBS=4`), with 13 steps passed and an empty HOME, while the slice's routing shared the machine (commit 6364dd6 in 52 minutes ; commit 952f1c5 in 35 minutes on 6 jobs; 24 minutes for commit 9e39c03 in the fifth pass).
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks on both levels (lock, design, bench, mutants and coverage), the self-tests of the project's own checks and of the scan shift simulation, the reset fan-out check of the top's RTL (`make reset-fanout`) and of its synthesized netlist, the slice's unit testbenches on three seeds, the latency bench on three seeds with the fill-wait run, the slice's flow through global placement, the floorplan check and the early constraint checks of both levels. A clean clone of commit f12d552 passed it in 28 minutes on 6 jobs (`CI_JOBS=6`), with 13 steps passed and an empty HOME, while the slice's routing shared the machine (commit 60fbb68 in 55 minutes on 4 jobs; commit 6364dd6 in 52 minutes; commit 952f1c5 in 35 minutes on 6 jobs; 24 minutes for commit 9e39c03 in the fifth pass).
 
 | command | what it does |
 |---|---|
@@ -59,7 +59,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make -C tests/latency` | the fill, index and feedthrough latencies over 24 seeds, the fill-wait run, and the four-state reset simulation in Icarus |
 | `make pictures` | the layout pictures in `doc/images` |
 
-On this machine, in the fourth closure pass, `make NUM_CORES=12 SIGNOFF_JOBS=8 signoff` from a clean checkout took 1 hour 30 minutes for the slice from an empty `build/` to its views, of which 40 minutes were routing and 32 the ECO. The top then took 3 hours 22 minutes to its views: 16 minutes to placement, 10 for the tree and its balance, 51 for routing, and the ECO's routing twice, 74 and 35 minutes, since the first stopped on a pin without access point. So 4 hours 51 minutes passed from the empty folder to the hand-off views, while other runs shared the machine. The fifth closure pass added the top's second and third ECO rounds: on that build they took 1 hour 14 minutes (69 of them routing, with two attempts lost to a pin without access point) and 34 to 44 minutes, so the top now takes about 5 hours to its views. The slice's sign-off run then took about 12 minutes on 8 jobs (run record Fourth closure pass). In the third closure pass the slice's sign-off run took about 20 minutes on 5 jobs and the top's about 45 on 7, most of it in its drc and mutant checks. A full `make signoff` therefore takes about seven and a half hours on this machine. In the seventh closure pass the slice alone took 4 hours 16 minutes from an empty `build/` to its views, on 8 threads beside simulations and a CI run: 2 hours 4 minutes of routing, and an ECO route that stopped once on a pin without access point before it routed clean in 62 minutes. Its second build took 3 hours 48 minutes on 8 threads, 1 hour 47 minutes of it detailed routing and 1 hour 20 minutes the ECO route, which stopped once on the same pin (run record Seventh closure pass).
+On this machine, in the fourth closure pass, `make NUM_CORES=12 SIGNOFF_JOBS=8 signoff` from a clean checkout took 1 hour 30 minutes for the slice from an empty `build/` to its views, of which 40 minutes were routing and 32 the ECO. The top then took 3 hours 22 minutes to its views: 16 minutes to placement, 10 for the tree and its balance, 51 for routing, and the ECO's routing twice, 74 and 35 minutes, since the first stopped on a pin without access point. So 4 hours 51 minutes passed from the empty folder to the hand-off views, while other runs shared the machine. The fifth closure pass added the top's second and third ECO rounds: on that build they took 1 hour 14 minutes (69 of them routing, with two attempts lost to a pin without access point) and 34 to 44 minutes, so the top now takes about 5 hours to its views. The slice's sign-off run then took about 12 minutes on 8 jobs (run record Fourth closure pass). In the third closure pass the slice's sign-off run took about 20 minutes on 5 jobs and the top's about 45 on 7, most of it in its drc and mutant checks. A full `make signoff` therefore takes about seven and a half hours on this machine. In the seventh closure pass the slice alone took 4 hours 16 minutes from an empty `build/` to its views, on 8 threads beside simulations and a CI run: 2 hours 4 minutes of routing, and an ECO route that stopped once on a pin without access point before it routed clean in 62 minutes. Its second build took 3 hours 48 minutes on 8 threads, 1 hour 47 minutes of it detailed routing and 1 hour 20 minutes the ECO route, which stopped once on the same pin (run record Seventh closure pass). In the eighth closure pass the same slice took 2 hours 17 minutes on 8 threads, with 59 minutes of detailed routing and 46 minutes of ECO routing, again with one stop on that pin; since the top no longer waits for it, the top's own stages now set the length of `make signoff` (run record Eighth closure pass).
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module and, for `make model`, rumur. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed.
 
