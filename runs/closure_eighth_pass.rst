@@ -88,8 +88,16 @@ of 8, beside the first. Its ``1_synth.v``, ``2_floorplan.odb``,
 ``3_place.odb`` and ``4_cts.odb`` are byte for byte those of the 8-thread
 build; its ``3_place.sdc`` and ``4_cts.sdc`` hold the same set of lines in
 another order (in ``4_cts.sdc``, with other ones of the macro views'
-``set_timing_derate`` lines written twice). Whether detailed routing also
-gives the same wires on another thread count is being tried next (below).
+``set_timing_derate`` lines written twice). Its detailed routing on 6 threads
+(1 hour 28 minutes, beside the slice's ECO and the top's build) read the
+same violation count after every iteration as the 8-thread build's (16,998,
+3,475, 2,795, 153, 11, 2, 2 and 0), and its ``5_route.odb`` is byte for
+byte the 8-thread build's. So the slice's stages up to routing do not
+depend on the thread count, and ``make signoff`` now builds the slice on 4
+threads and the top, whose stages take longer, on 11 (commit below); the
+released views stay valid, since the databases that they are written from
+do not change. The ECO rounds and the finish were not run on another thread
+count.
 
 The clock tree stage's hold repair
 ----------------------------------
@@ -162,7 +170,10 @@ The top on the released views
 ``make signoff TOP_CORES=12 SIGNOFF_JOBS=4 NUM_CORES=12`` began at 03:15
 at commit 3d18b82. It found the slice up to date, passed its
 ``slice_views`` step, and ran the slice's sign-off, the latency, fill-wait
-and four-state simulations beside the top's build. The top's synthesis
+and four-state simulations beside the top's build; all passed. The slice's
+sign-off run (4 jobs) said SIGNOFF PASS with 28 checks passed and the
+figures of the seventh pass (setup +7.437 ps, hold +4.399 ps, 32,986
+endpoints), so ``runs/signoff.csv`` did not change. The top's synthesis
 (22,539 cells) was kept from 00:50, since its key does not name the slice's
 views.
 

@@ -48,7 +48,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make final-slice`, `make final-top` | clock tree, routing, the ECO stage (three rounds at the top: `eco-top`, `eco2-top`, `eco3-top`), fill and GDS; the top's GDS is the assembled block |
 | `make gds-slice`, `make gds-top` | the GDS with the wire ends that the DEF reader drops put back (`scripts/gds_stubs.py`) |
 | `make handoff` (also `make`) | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
-| `make signoff` | every level to GDS with `signoff` at each level (`--record`), the simulations and the project's own checks. The top is built on the slice's released views while the slice is built (`SLICE_CORES` and `TOP_CORES` threads, 8 and 7 unless given); the released views are then compared with the slice's, and the slice's sign-off and the latency and four-state simulations run while the top's build goes on. It ends with `SIGNOFF ALL PASS` only when all pass |
+| `make signoff` | every level to GDS with `signoff` at each level (`--record`), the simulations and the project's own checks. The top is built on the slice's released views while the slice is built (`SLICE_CORES` and `TOP_CORES` threads, 4 and 11 unless given); the released views are then compared with the slice's, and the slice's sign-off and the latency and four-state simulations run while the top's build goes on. It ends with `SIGNOFF ALL PASS` only when all pass |
 | `make slice-views` | writes the views of the slice just built (LEF, Liberty at SS, TT and FF) into `macros/plr_slice`, where they are committed as generated files and the top's stages read them |
 | `make check-slice-views` | fails unless the committed views in `macros/plr_slice` are byte for byte those of the slice built from the committed RTL and flow |
 | `make reset-fanout` | fails when a reset synchronizer's output reaches any flop input of the top's RTL other than its distribution register |
