@@ -482,3 +482,36 @@ Records of the runs are beside this file.
      - not run
      - the first build's clock tree, exactly
      - closure_seventh_pass.rst
+   * - top clock tree stage with and without the ``clk`` to ``clk_axi`` hold exception, on slice views of the clock tree stage, scratch folder
+     - top
+     - e8ae360 and its parent
+     - clock tree
+     - -359.6 (both)
+     - -39,890 (both)
+     - without: -257.4 ps, TNS -8,295 ps, 4,982 delay cells; with: -49.8 ps, TNS -56.3 ps, 4,794 delay cells (the repair's own figures)
+     - not run
+     - not run
+     - trial views only; global routing on them overflowed (10)
+     - closure_eighth_pass.rst
+   * - slice from an empty ``build/`` for the released views, and its sign-off
+     - slice
+     - ae15e61 (slice stages, slice inputs of 6364dd6), 3d18b82 (sign-off)
+     - GDS, recorded sign-off (SIGNOFF PASS, 28 passed)
+     - +7.4
+     - 0
+     - met (+4.4 ps at FF)
+     - none reported
+     - 0
+     - the seventh pass's figures, every one; built in 2 h 17 min; the same databases through routing on 6 threads
+     - closure_eighth_pass.rst
+   * - top on the released slice views
+     - top
+     - 3d18b82
+     - clock tree, global routing
+     - -321.6
+     - -28,470
+     - -23.5 ps after the tree's repair without the excepted paths (4,871 hold buffers)
+     - none
+     - not run
+     - the seventh pass's clock balance, exactly
+     - closure_eighth_pass.rst
