@@ -206,3 +206,37 @@ leave out the excepted paths. The stage's closing report, once the
 exception is removed, reads -268.3 ps of hold, on the ``clk`` to
 ``clk_axi`` paths that the two-corner session misjudges; the ECO's
 one-corner hold sessions judge those.
+
+Global routing ended at 04:08 with no overflow on any layer, and detailed
+routing on 12 threads took 1 hour 17 minutes to no violation (14,774,
+2,269, 1,720, 46, 5, 5 and 0 after its iterations; the seventh pass's top
+read 14,314 after its second iteration, at 32 minutes an iteration on 14
+threads). The first ECO round's sessions then read (flow's extraction of
+the routed level):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - session
+     - figures
+   * - setup (SS and FF)
+     - -386.0 ps before, TNS -28.23 ns; 1,248 threshold swaps and 120 cells
+       sized up, then slew repair: -245.2 ps, TNS -19.38 ns. Besides the
+       index request loop (``u_slice3/ireq_ready`` -378.7 ps before), the
+       index cache banks' SRAM inputs missed: ``g_bank[3]``'s tag SRAM
+       address at -227.3 ps, its chip and write enables at -208.9 and
+       -198.6 ps, ``g_bank[2]``'s data SRAM address at -207.3 ps
+   * - delays (SS and FF)
+     - 150 of 333 delay cells on paths short of setup made faster
+   * - hold (SS)
+     - -26.4 ps before, +4.1 ps after
+   * - shift (scan enable held at 1, SS and FF)
+     - -38.2 ps before, +4.1 ps after
+   * - last (FF alone)
+     - +4.1 ps before, so the ``clk`` to ``clk_axi`` paths that the tree
+       stage left to this session needed nothing at FF; 812 cells added or
+       resized over the three hold sessions
+   * - route
+     - 395 new cells, 1,548 masters and 98 moved cells replayed, 1,566
+       nets touched, 1,171 with wires destroyed; began at 05:37
