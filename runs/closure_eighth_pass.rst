@@ -177,7 +177,7 @@ endpoints), so ``runs/signoff.csv`` did not change. The top's synthesis
 (22,539 cells) was kept from 00:50, since its key does not name the slice's
 views.
 
-Placement ended at 03:43. The clock tree stage, with commit e8ae360, built
+Placement ended at 03:40 and the clock tree stage at 03:53. That stage, with commit e8ae360, built
 the same balance as the seventh pass (284 buffers, group means 881.3 to
 912.1 ps at SS) and read, in its two-corner session after the repair:
 
@@ -207,7 +207,7 @@ exception is removed, reads -268.3 ps of hold, on the ``clk`` to
 ``clk_axi`` paths that the two-corner session misjudges; the ECO's
 one-corner hold sessions judge those.
 
-Global routing ended at 04:08 with no overflow on any layer, and detailed
+Global routing ended at 04:00 with no overflow on any layer, and detailed
 routing on 12 threads took 1 hour 17 minutes to no violation (14,774,
 2,269, 1,720, 46, 5, 5 and 0 after its iterations; the seventh pass's top
 read 14,314 after its second iteration, at 32 minutes an iteration on 14
@@ -239,4 +239,4 @@ the routed level):
        resized over the three hold sessions
    * - route
      - 395 new cells, 1,548 masters and 98 moved cells replayed, 1,566
-       nets touched, 1,171 with wires destroyed; began at 05:37
+       nets touched, 1,171 with wires destroyed; began at 05:25
