@@ -240,3 +240,35 @@ the routed level):
    * - route
      - 395 new cells, 1,548 masters and 98 moved cells replayed, 1,566
        nets touched, 1,171 with wires destroyed; began at 05:25
+
+CI
+--
+
+A clean clone of commit f12d552 passed ``.ci/run`` in 28 minutes on 6 jobs
+(13 steps, empty HOME) beside the slice's routing, and a clean clone of
+commit 3ac24af passed it again in about 44 minutes on 3 jobs beside the
+top's routing.
+
+What stays open
+---------------
+
+- The top on the RTL of commit ee94345 has still not reached GDS, and has
+  had no sign-off run. Its first ECO round's routing was still running when
+  this record was written; the trim, the second and third ECO rounds, the
+  finish, the views, the top's sign-off run, the scan shift simulation and
+  the own checks did not run. Every top figure in the README is still the
+  fifth closure pass's.
+- From an empty ``build/`` the top takes about 40 minutes to its clock tree,
+  1 hour 17 minutes to route and about 3 hours more for its ECO rounds and
+  finish on 12 threads; with the slice beside it on 4 threads, ``make
+  signoff`` should now end within about six hours. That has not been run
+  end to end.
+- Before the first ECO round the index cache banks' SRAM inputs missed
+  setup by up to 227.3 ps at SS (``g_bank[3]``'s tag SRAM address); no
+  earlier record names them, and whether the ECO rounds close them is not
+  known yet.
+- The slice's ECO sessions, trim and finish were not run on another thread
+  count; only its stages up to detailed routing were shown to give the same
+  databases.
+- The index request loop, the slice's utilization of 52.25% and every row
+  of ``signoff/pending`` stand as before.
