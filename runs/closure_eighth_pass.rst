@@ -239,7 +239,12 @@ the routed level):
        resized over the three hold sessions
    * - route
      - 395 new cells, 1,548 masters and 98 moved cells replayed, 1,566
-       nets touched, 1,171 with wires destroyed; began at 05:25
+       nets touched, 1,171 with wires destroyed; began at 05:25. The
+       detailed router stopped at 06:20 on DRT-1231, a pin without access
+       point (``g_bank\[3\].u_bank/g_landing\[1\].beat_data\[179\]$_DFF_P_/SE``,
+       a scan enable, as in the fifth and sixth passes); the second
+       attempt, with that pin's net freed, was in its first iteration at
+       06:34, when this record was written
 
 CI
 --
