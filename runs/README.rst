@@ -515,3 +515,25 @@ Records of the runs are beside this file.
      - not run
      - the seventh pass's clock balance, exactly
      - closure_eighth_pass.rst
+   * - make signoff from an empty build folder
+     - top
+     - 32f82f3
+     - sign-off run (drc, levels and verdict not read)
+     - -297.9 (sign-off, SS)
+     - -20,570
+     - met at every corner, +3.9 ps at FF
+     - none
+     - 0 after routing
+     - one slew pin at 322.1 ps against 320 ps
+     - closure_ninth_pass.rst
+   * - make signoff from an empty build folder
+     - slice
+     - 32f82f3
+     - sign-off run
+     - +7.4 (sign-off, SS)
+     - 0
+     - +4.4 ps at FF
+     - none
+     - 0
+     - SIGNOFF PASS, 28 passed; released views equal
+     - closure_ninth_pass.rst

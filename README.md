@@ -6,16 +6,16 @@ Hulun-PLR is the tile primitive-list reader and post-transform vertex cache of a
 
 The picture shows the routed top level (`make pictures`): the four slices in grey, the top's own cells in blue and its twelve SRAMs at the spine's centre. `doc/images/plr_slice.routed.png` and `doc/images/plr_block.routed.png` draw the routed slice and the assembled block from their GDS.
 
-**The slice signs off; the top, and so the block, does not.** The top's RTL changed at commit ee94345 (design review S10 and S11): an index bank now keeps a line it has filled until a request hits it, which ends a livelock of two slices on two lines of one set, and the register block takes `rst_axi_n` through a distribution register, so that a START near that reset is either lost or runs with the bases as programmed. The slice's RTL is unchanged since commit 1774f65. In the seventh closure pass `make signoff` started from an empty `build/` at commit 6364dd6 (run record Seventh closure pass). Its slice says SIGNOFF PASS with 28 checks passed (setup +7.4 ps at SS, hold +4.4 ps at FF), as the sixth pass's slice did (+7.6 and +4.4 ps); `make signoff`'s latency, fill-wait and four-state simulations passed beside it. A second build from an empty `build/` (the slice at commit bfdf843, `make signoff` at commit 60fbb68) gave the slice exactly the same sign-off figures. The top on the changed RTL has not reached GDS in either build, since each began from an empty folder, in which the slice alone took nearly four hours and the top about five more, and the top waited for the slice's views. From commit f12d552 the top is built on the slice's released views, committed in `macros/plr_slice`, so that `make signoff` builds both levels side by side, and `make check-slice-views` fails unless those views are the slice's own; the eighth closure pass built the slice from an empty folder in 2 hours 17 minutes, released its views and built the top on them, which had not reached GDS either when this was written (run record Eighth closure pass). Every top figure below is still the fifth closure pass's, on the RTL before commit ee94345: SIGNOFF OPEN with 26 checks passed, and misses on the index request loop (-336.4 ps, which the run record Third closure pass shows cannot close in one cycle with this RTL), 16 input paths at SS by up to 63.4 ps, hold by 23.9 ps at FF on 40 endpoints, one scan input at -17.2 ps and 6 slew pins. A trial of the sixth pass's clock structure on the old RTL reached setup -317.4 ps and hold -10.4 ps at FF with clocks and slew clean (run record Sixth closure pass). Every miss stands in `signoff/pending`.
+**The slice signs off; the top, and so the block, does not.** The top's RTL changed at commit ee94345 (design review S10 and S11): an index bank now keeps a line it has filled until a request hits it, which ends a livelock of two slices on two lines of one set, and the register block takes `rst_axi_n` through a distribution register, so that a START near that reset is either lost or runs with the bases as programmed. In the ninth closure pass `make signoff` ran from an empty `build/` at commit 32f82f3 and built both levels side by side, the top on the slice's released views in `macros/plr_slice` (run record Ninth closure pass). The slice says SIGNOFF PASS with 28 checks passed (setup +7.4 ps at SS, hold +4.4 ps at FF), the figures of the seventh and eighth passes; `make check-slice-views` found the released views equal to the slice built there, and the latency, fill-wait, four-state and scan shift runs passed. The top on the mended RTL reached GDS after about 6 hours on 11 threads. Its sign-off run reads slack and electrical OPEN: setup -297.9 ps at SS on 150 endpoints and -56.9 ps at TT on 2, all on the index request loop, which the run record Third closure pass shows cannot close in one cycle with this RTL, and one slew pin at 322.1 ps against 320 ps; hold passes in both modes at every corner (+3.9 ps at FF), as do 24 other checks. That run's drc and levels checks, its verdict and the project's own checks had not ended when this was written, so the flat timing, port budget, clock, insertion and drop figures below are still the fifth closure pass's, on the RTL before commit ee94345. The ECO rounds are stages of the flow; no metal ECO script or patch of an earlier layout exists. Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run that made it. "Seventh pass slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run of `make signoff` from an empty `build/` at commit 6364dd6, which its second build from an empty `build/` at commit 60fbb68 repeated figure for figure (run record Seventh closure pass). "Sixth pass slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run on the slice of the clean build of commit b6b2315 finished again by the ECO of flow commit 61d1c65 (run record Sixth closure pass). "Clean slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run of `make signoff` from a clean checkout of commit b6b2315 (run record Fourth closure pass); that slice is byte for byte the slice of the third closure pass. "Top sign-off" is the recorded run on the top of that build after the ECO rounds of commit 554ed71 (run record Fifth closure pass), and "own checks" are `make checks`, `make scan-shift-top` and `make bus-plan` on the same databases, with the sign-off command's extraction at both levels. "Slice sign-off" is the third closure pass's run on flow commit 9561dcb and RTL 1774f65 (run record Third closure pass). Every top-level figure is of the top's RTL before commit ee94345. Figures that rest on the typical-only SRAM views are estimates.
+Each figure names the run that made it. "Seventh pass slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run of `make signoff` from an empty `build/` at commit 6364dd6, which its second build from an empty `build/` at commit 60fbb68 repeated figure for figure (run record Seventh closure pass). "Sixth pass slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run on the slice of the clean build of commit b6b2315 finished again by the ECO of flow commit 61d1c65 (run record Sixth closure pass). "Clean slice sign-off" is the `signoff run signoff/plr_slice.toml --record` run of `make signoff` from a clean checkout of commit b6b2315 (run record Fourth closure pass); that slice is byte for byte the slice of the third closure pass. "Top sign-off" is the recorded run on the top of that build after the ECO rounds of commit 554ed71 (run record Fifth closure pass), and "own checks" are `make checks`, `make scan-shift-top` and `make bus-plan` on the same databases, with the sign-off command's extraction at both levels. "Slice sign-off" is the third closure pass's run on flow commit 9561dcb and RTL 1774f65 (run record Third closure pass). "Ninth pass top sign-off" is the `signoff run signoff/plr_top.toml --record` run of `make signoff` from an empty `build/` at commit 32f82f3, on the RTL of commit ee94345, read before it had ended (run record Ninth closure pass). Every other top-level figure is of the top's RTL before commit ee94345. Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | main clock, slice | 1.0667 GHz (937.5 ps), setup at SS, hold at SS and FF | met: setup +7.4 ps, hold +4.4 ps at FF (SIGNOFF PASS); +7.6 and +4.4 ps in the sixth pass; -9.8 ps on the `ireq_ready` input before the sixth pass's setup sizing | seventh pass slice sign-off; sixth pass slice sign-off; before: clean slice sign-off |
-| main clock, top | as above | setup -336.4 ps at SS (152 endpoints, the index request loop) and -48.8 ps at TT (the loop); 16 input paths at SS miss by up to 63.4 ps (`ft_out_ready`, the raster readies, `fab_req_ready`, `fab_rsp_valid`); hold -17.2 ps at SS and -12.7 ps at TT (one scan input) and -23.9 ps at FF (40 endpoints into the dispatch slots), in both modes. Clean build before the fifth pass's ECO rounds: setup -334.8 ps, 44 input paths up to -71.9 ps, hold -24.1 ps at FF and -48.7 ps in shift mode | top sign-off; clean build: run record Fourth closure pass |
+| main clock, top | as above | setup -297.9 ps at SS (150 endpoints, TNS -20.57 ns, the index request loop, including `g_bank[3]`'s tag SRAM inputs at -218.0 ps) and -56.9 ps at TT (2 endpoints, the loop); hold met in both modes at every corner, worst +3.9 ps at FF. Fifth pass, on the RTL before commit ee94345: setup -336.4 ps, 16 input paths up to -63.4 ps, hold -23.9 ps at FF | ninth pass top sign-off (run record Ninth closure pass); fifth pass: top sign-off |
 | flat timing across both levels | met in both modes at SS and FF | setup -360.7 ps at func SS (the index request loop); hold -17.2 ps at SS, -26.5 ps at FF and -26.7 ps in shift mode; hold inside slice 2 -0.9 ps at FF; stage misses: fill centre station to slice 3 -49.0 ps and to slice 0 -34.5 ps, feedthrough west port to slice 0 -5.7 ps (hold -9.8 ps at FF) and slice 3 to east port -65.5 ps (clean build: -359.9 ps, hold -24.4 ps at FF and -30.6 ps in shift) | `make flat-timing`, own checks |
 | slice port budgets in four places | met | 41 budget items missed (39 on the clean build's top), for example `ireq_id[3]` at 1,064.1 ps against 750 ps at slice 0 and `irsp_retry` hold at -55.6 ps at slice 1 | `make port-budgets`, own checks |
 | clocks | port register skew at most 46.9 ps, clock slew at most 60 ps at TT | both pass at both levels: top port register skew 30.8 ps at SS, clock pin slew 53.2 ps at TT (233.1 ps on 27 pins on the clean build) | clean slice sign-off, top sign-off |
